@@ -1,0 +1,444 @@
+Gunningite-CPR specification
+============================
+
+Gunningite-CPR removes the carrier phase of one group of four 4.5 GBd digital
+subcarriers and reports their common timing phase. It is one block of a 400G
+point-to-multipoint coherent DSP, which carries four of them. The block,
+``cpr_group``, runs at 1.125 GHz (period 888 ps) and holds four hardened copies
+of the partition ``cpr_subcarrier``, one for each subcarrier, beside its own
+estimation, monitor and register-ring logic.
+
+Symbols arrive from the equalizer at four symbols per polarization per
+subcarrier per cycle, 16 symbols per polarization in all. Every 32nd symbol is
+a QPSK pilot. Each partition correlates its pilots over a block of 128 cycles
+and turns each sum into a phase. The top fits a common carrier phase and a
+timing phase to the eight block phases, tracks the residual frequency offset,
+and broadcasts the estimate back. Each partition interpolates a phase for every
+symbol between consecutive estimates and derotates the symbols, which leave
+toward the demapper after a fixed latency of 240 cycles.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Format
+   * - Symbol
+     - 16 bits, I in [15:8] and Q in [7:0], each an 8-bit two's complement
+       integer
+   * - Symbol bus
+     - ``data[128*s + 64*p + 16*l +: 16]`` for subcarrier s (0 to 3, lowest
+       frequency first), polarization p (0 is X, 1 is Y) and lane l (0 to 3,
+       lane 0 earliest in time)
+   * - Subcarrier index
+     - f_s = 2s − 3, so f is −3, −1, 1 and 3
+   * - Phase
+     - 16-bit two's complement turns, 1 LSB is 2π/65536, so wrap-around is
+       native
+   * - Fine timing phase and frequency
+     - 20-bit two's complement, 1 LSB is 2π/2^20 (timing phase in turns per
+       unit of f, frequency in turns per block)
+   * - Block
+     - 128 accepted cycles, the first marked by ``sym_in_block``
+   * - Block position
+     - pos, 0 to 127, the cycle's index in its block. Symbol n = 4·pos + l
+       of the block, 0 to 511.
+
+Assignments
+-----------
+
+The group is assigned to a leaf transceiver while ``sym_in_valid`` is high on
+every cycle. The input stage decides for every sampled beat whether it is
+accepted. Only accepted beats enter the partitions, and only they leave with
+``sym_out_valid`` high.
+
+.. list-table:: Acceptance of a sampled beat
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - State
+     - ``sym_in_valid``
+     - ``sym_in_block``
+     - Result
+   * - idle
+     - 0
+     - any
+     - not accepted
+   * - idle
+     - 1
+     - 0
+     - not accepted
+   * - idle
+     - 1
+     - 1
+     - accepted, starts an assignment, pos 0
+   * - assigned
+     - 0
+     - any
+     - not accepted, ends the assignment
+   * - assigned, next pos 0
+     - 1
+     - 1
+     - accepted, new block of the same assignment
+   * - assigned, next pos 0
+     - 1
+     - 0
+     - missing marker: not accepted, ends the assignment, counted
+   * - assigned, next pos 1 to 127
+     - 1
+     - 0
+     - accepted, pos advances
+   * - assigned, next pos 1 to 127
+     - 1
+     - 1
+     - early marker: counted, ends the assignment and starts a new one with
+       this beat at pos 0
+
+A core reset also ends the assignment. The marker error count (16 bits,
+saturating) counts missing and early markers. The first block of an assignment
+is tagged first. A block that follows another block of the same assignment is
+never first.
+
+A beat is accepted only in the first cycle after a block boundary, or
+inside a block, so a partition derives the first tag locally: a marker is the
+start of a first block when the previous accepted cycle was not position 127
+of its block or the previous cycle was not accepted.
+
+Pilots and correlation
+----------------------
+
+The pilots are lane 0 of positions 0, 8, ..., 120 (symbols 32n, n = 0 to 15)
+in every subcarrier and both polarizations. Each polarization has a 15-bit
+pilot seed in a ring register, shared by the four subcarriers. At each marker
+the pilot generator of that polarization is loaded with its seed and steps two
+bits per pilot:
+
+* the generator is a Fibonacci shift register with taps x^15 + x^14 + 1.
+  One step forms b = s[14] XOR s[13] and shifts s to {s[13:0], b}.
+* pilot n takes the bits of steps 2n+1 (b1) and 2n+2 (b0).
+* the transmitted pilot is A·((1 − 2·b1) + j(1 − 2·b0)), one of the four
+  points ±A ± jA.
+
+Each pilot point is (1 + j)·u·A with u one of 1, j, −1 and −j. The correlator
+multiplies each received pilot r by the conjugate of u, which is a sign change
+and a swap only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b1 b0
+     - pilot
+     - u
+     - r·conj(u) as (I, Q)
+   * - 0 0
+     - 1 + j
+     - 1
+     - (I, Q)
+   * - 1 0
+     - −1 + j
+     - j
+     - (Q, −I)
+   * - 1 1
+     - −1 − j
+     - −1
+     - (−I, −Q)
+   * - 0 1
+     - 1 − j
+     - −j
+     - (−Q, I)
+
+The 16 products of a block are summed into two 13-bit signed totals (sumI,
+sumQ) for each polarization. The remaining factor (1 + j) adds exactly 45
+degrees, which the arctangent removes. A block is estimated once its pilot at
+position 120 is accepted. A block cut shorter has no estimate.
+
+Arctangent
+----------
+
+Each polarization has a CORDIC in vectoring mode with 16 pipeline stages, a
+quadrant stage and 15 iterations. All values are two's complement, and ``>>>``
+is an arithmetic shift that rounds toward minus infinity.
+
+1. x = 16·sumI, y = 16·sumQ, z = 0, all 20 bits. If x < 0, then x = −x,
+   y = −y and z = 2^19.
+2. For i = 0 to 14, with T = {131072, 77376, 40884, 20753, 10417, 5213,
+   2607, 1304, 652, 326, 163, 81, 41, 20, 10} (atan(2^−i) in units of
+   2^−20 turn, rounded): if y ≥ 0, then x' = x + (y >>> i),
+   y' = y − (x >>> i) and z' = z + T[i], otherwise x' = x − (y >>> i),
+   y' = y + (x >>> i) and z' = z − T[i].
+3. The block phase is ((z + 8) >>> 4) − 8192, modulo 2^16.
+4. The pilot power is bits [16:9] of the final x.
+
+Partition block outputs are ``blk_phase`` = {phase Y, phase X},
+``blk_power`` = {power Y, power X} and ``blk_first``, the first tag of the
+block, all valid in the cycle of the ``blk_valid`` pulse.
+
+Fit
+---
+
+The top takes the eight block phases φ[s][p] when all four partitions pulse
+``blk_valid`` together, and fits a common phase θ and a timing phase τ to
+φ[s][p] = θ + f_s·τ. Every block is unwrapped against itself in subcarrier
+order before the fit, so an earlier wrong estimate never carries into a later
+block. The unwrap assumes that adjacent subcarriers differ in phase by less
+than half a turn, which holds while the timing phase stays under a quarter
+turn for each step of f.
+
+With d(a, b) the 16-bit signed difference of a − b:
+
+1. c = φ[0][X]. u[0][X] = 0 and u[0][Y] = d(φ[0][Y], c).
+2. For s = 1 to 3, u[s][p] = u[s−1][p] + d(φ[s][p], φ[s−1][p]).
+3. S0 = Σ u[s][p] and S1 = Σ f_s·u[s][p], over all eight.
+4. θ = c + ((S0 + 4) >>> 3), modulo 2^16.
+5. τ_fine = (3277·S1 + 4096) >>> 13, modulo 2^20. This is S1/40 in units of
+   2^−20 turn, since Σ f_s² over the eight phases is 40.
+6. The broadcast τ is (τ_fine + 8) >>> 4, modulo 2^16.
+
+Because the four f_s sum to zero, θ and τ are the exact least-squares solution
+with equal weights.
+
+Frequency tracker
+-----------------
+
+The residual frequency ν (20 bits) is a first-order loop on the block-to-block
+change of θ, with gain 2^−g, g being the 4-bit ring field FREQ_GAIN. For the
+first block of an assignment, ν = 0 and θ is kept as θ_prev. For each later
+block, with Δ = 16·d(θ, θ_prev) (20 bits),
+ν' = ν + ((Δ − ν) >>> g), and θ_prev = θ. The loop restarts at every first
+block, because a new assignment can come from another leaf transceiver.
+
+The feedback bus carries ``fb_data`` = {τ_fine, ν'} with ``fb_valid`` high for
+one cycle for each fitted block.
+
+Estimate broadcast
+------------------
+
+The top drives one registered bus to all four partitions: ``est_valid`` for
+one cycle for each fitted block, with ``est_theta`` = θ, ``est_tau`` = τ and
+``est_first``, the first tag of the block. Each partition forms its subcarrier
+phase φ = θ + f_s·τ (modulo 2^16), with f_s from its ``sc_index`` input.
+
+Interpolation
+-------------
+
+The centroid of a block's pilots is symbol 240, at pos 60 lane 0. A segment
+runs from the centroid of block k to the centroid of block k+1, 512 symbols.
+For symbol t of a segment (t = 0 to 511), with φ_a its start phase and Δ its
+slope (a 16-bit signed value that is the step per symbol in units of 2^−9
+LSB), the phase is
+
+   phase = (512·φ_a + t·Δ + 256) >>> 9, modulo 2^16.
+
+A symbol at pos ≥ 60 is t = 4·(pos − 60) + l in the segment that starts in its
+own block. A symbol at pos < 60 is t = 272 + 4·pos + l in the segment that
+started in the previous block.
+
+Each partition numbers the blocks that it accepts, modulo 256, from a core
+reset on. Each estimate is matched to its block in order: the partition keeps
+the numbers of the blocks that reached pos 120 and gives each arriving
+estimate the oldest of them. The interpolator then sets its segments as the
+delayed data pass it:
+
+* At the marker of a first block k: if the oldest held estimate is that of
+  block k, it becomes the current estimate. Otherwise the assignment has no
+  estimate yet, and its symbols are derotated by phase 0 until one is taken.
+  Symbols before the first centroid use φ_a = the current phase and Δ = 0.
+* At pos 60 of block k, when the current estimate is that of block k and the
+  oldest held estimate is that of block k+1 and not first: φ_a is the current
+  phase, Δ = d(φ_{k+1}, φ_k), and the block k+1 estimate becomes current.
+* At pos 60 of block k otherwise: φ_a is the current phase and Δ = 0. This is
+  the case after the last centroid of an assignment, whose symbols keep its
+  last estimate.
+* A held estimate whose block number lies 1 to 128 blocks behind the block at
+  the interpolator is discarded at each marker.
+
+The estimate of block k+1 reaches the partition 14 cycles before the centroid
+of block k reaches the interpolator, and the estimate of block k+2 arrives
+during segment k. The held estimates therefore wait in order until their
+segment starts.
+
+Sine, cosine and derotation
+---------------------------
+
+``COEF_WIDTH`` (W) is set in ``cpr_pkg``. Each lane has a quarter-wave table
+of N = 2^(W−1) unsigned entries of W − 1 bits,
+
+   S(i) = round((2^(W−1) − 1)·sin(π/2·(i + 0.5)/N)), i = 0 to N − 1.
+
+With q = phase[15:14] and i = phase[13:15−W], and ~i the complement of i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - S(i)
+     - S(~i)
+   * - 1
+     - S(~i)
+     - −S(i)
+   * - 2
+     - −S(i)
+     - −S(~i)
+   * - 3
+     - −S(~i)
+     - S(i)
+
+Each symbol is rotated by −phase, I' = I·cos + Q·sin and Q' = Q·cos − I·sin,
+and each product sum is rounded and saturated to 8 bits:
+out = clamp((x + 2^(W−2)) >>> (W−1), −128, 127). Both polarizations of a lane
+share its phase. Every output beat with ``sym_out_valid`` low carries zero
+data and ``sym_out_pilot`` low. ``sym_out_pilot`` is high on a valid beat
+whose lane 0 is a pilot (pos a multiple of 8).
+
+Latency
+-------
+
+Latency L is 240 cycles for every symbol of every subcarrier, from the rising
+edge of ``core_clk`` that samples a beat at the ``sym_in`` pins to the edge
+that launches it at the ``sym_out`` pins. Counting registers after the
+sampling one, the data path is the partition input register (1), the delay
+line D including the SRAM read, the sine and multiply pipeline (4), the
+partition output register (1) and the top output register (1), so
+L = D + 7 and D = 233.
+
+.. list-table:: Path to the estimate of block k+1 (block k starts at cycle 0 at the partition input register)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Cycle reached
+   * - Last pilot of block k+1 at the partition input register
+     -
+     - 248
+   * - Correlator sum
+     - 1
+     - 249
+   * - Arctangent
+     - 16
+     - 265
+   * - Partition output register and top collection register
+     - 2
+     - 267
+   * - Unwrap
+     - 2
+     - 269
+   * - Fit and broadcast register
+     - 4
+     - 273
+   * - Partition estimate register, subcarrier phase and hold
+     - 3
+     - 276
+
+The centroid of block k enters the partition at cycle 60 and reaches the
+interpolator at cycle 290, three cycles before its data reach the multiplier,
+which leaves 14 cycles of slack. The spine may spend them on added stages
+without changing L. The other 16 cycles below the required bound of 256 are
+not spent.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously
+at the pins. Each is released through a two-stage synchronizer in its own
+domain and then distributed as a registered synchronous reset. Control
+registers are reset and data registers are not.
+
+Counting the rising edges of a clock from the first one after its reset pin
+rises (the pin rising at least 100 ps before it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - First transfer accepted
+   * - Core
+     - the beat sampled at edge 4. The beat at edge 3 is dropped.
+   * - Ring
+     - the ring word sampled at edge 5 can be a header, when
+       ``ring_in_valid`` is low at edge 4. The node forwards nothing until it
+       has sampled ``ring_in_valid`` low.
+
+A core reset alone flushes the datapath and ends the assignment. Beats sampled
+while it lasts are dropped, and the output carries valid low from the first
+edge of the reset until accepted beats leave L cycles after it ends. The
+configuration copy in the core is kept. A fetch requested while the core is in
+reset is acknowledged at once with unchanged data, and FETCH_STATUS reports
+the core reset.
+
+A ring reset alone returns the ring node's registers to their defaults and
+drops ring words while it lasts. The core keeps its configuration copy and its
+traffic. The ring domain holds a reset flag from the first edge of its
+registered reset until one ring cycle after it ends, and the core synchronizes
+that flag. While the core sees the flag, it follows the configuration load
+toggle without loading. The flag outlasts the clearing of the toggle for any
+pulse width, because it is made from the registered reset itself.
+
+When both resets are asserted together, the core's configuration copy is set
+to the ring defaults, so the core starts with the documented configuration.
+At power-up both resets must be asserted for at least 8 cycles of each clock.
+
+Configuration and fetches
+-------------------------
+
+The configuration (pilot seeds and loop gain) is written into held registers
+in the ring domain and copied into the core when a write to CONFIG_LOAD
+toggles the load bit. The core samples the toggle through a synchronizer and
+copies the held registers within 4 core cycles. A packet takes 3 ring cycles,
+so no later write can change a held register while it is copied. New seeds
+take effect at the next marker, and a new gain at the next fitted block.
+
+A fetch reads 64 bits of core state. A write to FETCH_ADDR toggles a request,
+which the core samples through a synchronizer. The core reads the source,
+holds the word and toggles an acknowledge, which the ring samples through a
+synchronizer before it copies the word into FETCH_DATA_HI and FETCH_DATA_LO
+and sets READY. A write to FETCH_ADDR while READY is 0 is ignored.
+
+The two monitor SRAMs are single-port. When a capture write and a fetch read
+need one SRAM in the same cycle, the write goes first and the read follows in
+the next cycle, so a fetch of the address being written returns the new word.
+
+Clocks, gating and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - Core
+     - ``core_clk``
+     - 888 ps
+     - 10 ns
+   * - Register ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to core
+     - 10 ns
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, and in ``func`` both are 0. ``test_mode`` forces every
+clock gate open and bypasses the reset synchronizers.
+
+Clock gating serves the idle power limit. Each partition has one root gate
+enabled by ``active``. The top has a root gate on its datapath, a gate on the
+input data registers enabled by ``sym_in_valid``, and a gate on the monitor
+SRAMs and fetch path, open while a capture write or a fetch is due. The top
+drives ``active`` from at least one cycle before the first accepted beat
+reaches a partition until at least one cycle after its last output beat and
+last estimate. Every gate's enable includes the registered reset, held for the
+depth of the reset pipeline plus one cycle, so that the synchronous reset
+reaches the logic behind a closed gate. What stays clocked while the group is
+idle is the ungated top control, the clock tree up to the gates and the ring
+domain.
+
+Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
+Each partition has four chains. The top has 17: chains 0 to 15 each pass
+through one partition chain and then a segment of the top's core flip-flops,
+and chain 16 holds the ring-domain flip-flops.
