@@ -1,0 +1,51 @@
+{
+  "top": "cpr_group",
+  "files": [
+    "rtl/cpr_pkg.sv",
+    "rtl/cpr_sine_table_pkg.sv",
+    "rtl/cpr_sync.sv",
+    "rtl/cpr_reset_sync.sv",
+    "rtl/cpr_handshake.sv",
+    "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_sram_256x128.sv",
+    "rtl/cpr_sram_256x64.sv",
+    "rtl/cpr_pilot_correlator.sv",
+    "rtl/cpr_atan.sv",
+    "rtl/cpr_delay_line.sv",
+    "rtl/cpr_sincos.sv",
+    "rtl/cpr_interpolator.sv",
+    "rtl/cpr_derotator.sv",
+    "rtl/cpr_subcarrier.sv",
+    "rtl/cpr_input_stage.sv",
+    "rtl/cpr_unwrap.sv",
+    "rtl/cpr_fit.sv",
+    "rtl/cpr_freq_track.sv",
+    "rtl/cpr_output_stage.sv",
+    "rtl/cpr_core_config.sv",
+    "rtl/cpr_monitor.sv",
+    "rtl/cpr_ring_node.sv",
+    "rtl/cpr_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cpr_group_tb",
+    "files": ["tb/cpr_group_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cpr_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cpr_group/config.mk", "sdc": ["constraints/cpr_group.sdc"]},
+  "goal": {"figure": "bench_symbols_per_cycle", "claimed": 16},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who
+worked concrete cases through the requirements and the plan. Every finding
+below was accepted, and the specification carries its fix. The last column
+names the bench run, script or flow run that covers it. Bench runs are the
+``+test=`` arguments of the top testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A first-block fit of wrapped phases (θ = 0.49 turn, τ = 0.01 turn
+       gives 0.46, 0.48, −0.50, −0.48) settles on θ = −0.01, τ = −0.19 and
+       never moves again.
+     - serious
+     - Every block is unwrapped against itself in subcarrier order before the
+       fit (specification, Fit).
+     - ``test=wrap``
+   * - DR-02
+     - The estimate of block k+2 arrives about 10 cycles before segment k
+       ends, so loading it on arrival puts the last 40 symbols of every
+       segment on the wrong pair.
+     - serious
+     - Held estimates wait in order and are taken at the centroid
+       (specification, Interpolation).
+     - ``test=workload``, bit-exact at every segment boundary
+   * - DR-03
+     - Valid held in a valid-gated flop misses the falling edge and repeats
+       the last beat forever.
+     - serious
+     - Valid and marker in ungated flops; ``active`` held past the last
+       output beat.
+     - ``test=ends``
+   * - DR-04
+     - The latency table double-counted a stage and gave 239 or 236 cycles.
+     - minor
+     - L = D + 7, D = 233, stated once (specification, Latency).
+     - every bench run checks L = 240; ``FIGURE latency_cycles``
+   * - DR-05
+     - A 16-bit difference shifted right by 9 keeps 7 bits, so a step of
+       300 LSB gives slope 0.
+     - minor
+     - The slope keeps 9 fraction bits (specification, Interpolation).
+     - ``test=workload`` with a frequency ramp
+   * - DR-06
+     - With the group idle at power-on, closed root gates stop the
+       synchronous reset, so output valid stays unknown.
+     - serious
+     - Every gate enable includes the registered reset, held one cycle past
+       the reset pipeline.
+     - ``scripts/xcheck.sh`` (four-state Icarus); gate simulation from random
+       and all-ones starts
+   * - DR-07
+     - A ring reset alone clears the load toggle, and the core loads default
+       seeds.
+     - serious
+     - The ring reset flag is synchronized into the core, which then follows
+       the toggle without loading.
+     - ``test=ring``
+   * - DR-08
+     - After the datapath gate closes, a monitor fetch gets no clock edge.
+     - serious
+     - The monitor SRAMs and fetch path have their own gate, opened by a
+       due capture or fetch.
+     - ``test=monitor``
+   * - DR-09
+     - After a core reset or an early marker, symbols leave before any
+       estimate exists, and an early marker stretches a segment.
+     - serious
+     - A core reset or marker error ends the assignment. Beats before the
+       next marker are not accepted.
+     - ``test=markers``, ``test=resets``
+   * - DR-10
+     - A ring reset inside a packet leaves downstream nodes out of frame.
+     - serious
+     - Nodes re-frame on valid low, drop cut packets, and wait for valid low
+       after reset.
+     - ``test=ring``
+   * - DR-11
+     - A 46 um spine beside 42 um SRAMs gives about 600 tracks for about 664
+       crossing nets, so global route overflows.
+     - serious
+     - A spine of about 56 um with a 14 um corridor beside the SRAMs.
+     - top global route after placement, ``runs/cpr_group_place.rst``
+   * - DR-12
+     - One feed point per bump at 50 um reads 2.1% to 2.8% of drop at the
+       top.
+     - serious
+     - 16 um bump pads with a feed point on every M9 strap under each; drop
+       shared 0.5% partition, 2.5% top.
+     - ``signoff ir`` at both levels (not yet run)
+   * - DR-13
+     - ``active`` against the partition root gate, whose clock is early by
+       the insertion delay, leaves −36 to +14 ps at a 35% inside budget.
+     - serious
+     - ``active`` budgeted 30% outside and 70% inside, driven from the spine
+       centre.
+     - partition and top gating checks in placed timing
+   * - DR-14
+     - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
+       29 ps at FF.
+     - minor
+     - The offset is set at the fast corner, at least 60 ps there.
+     - hold at FF on the SRAM pins (clock tree stage, not yet built)
+   * - DR-15
+     - The last pilot reaches the partition register one cycle later than the
+       table counts.
+     - minor
+     - The specification restates one count with the partition input
+       register as cycle 1.
+     - as DR-04
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After about 20 blocks of random pilots, τ can end 0.2 turn wrong, and a
+       fit of residuals against the previous block then locks to a wrong θ
+       and τ whose residual sums are both zero.
+     - serious
+     - The fit uses no earlier block. Every block is unwrapped against itself,
+       so the first good block after a disturbance is right.
+     - ``test=disturb``
+   * - SR-2
+     - With one idle cycle between assignments, the old leaf's last block is
+       fitted as the new one's first block, and its last segment turns
+       towards the new leaf's phase.
+     - serious
+     - Block phases and estimates carry a first tag. The tracker restarts on
+       it, and estimates are matched to blocks by number, so an estimate of
+       a new assignment is never a segment end of the old one.
+     - ``test=ends``
+   * - SR-3
+     - The pilot points were undefined. Points ±1 ± j correlated by sign and
+       swap alone leave a 45 degree rotation.
+     - serious
+     - Pilots are ±A ± jA with a stated bit mapping, and the arctangent
+       subtracts 8192.
+     - every bench run (pilots from the model's transmitter)
+   * - SR-4
+     - At power-up the core's configuration copy was set by no reset, so the
+       core ran with random seeds while the ring read back defaults.
+     - serious
+     - Both resets together load the register defaults into the core copy.
+     - ``test=power_up``
+   * - SR-5
+     - A ring reset shorter than the core's view of it clears the load toggle
+       after the core stops ignoring it, so defaults are loaded.
+     - serious
+     - The core synchronizes a flag made from the ring's registered reset,
+       which lasts one ring cycle past it.
+     - ``test=ring`` with a one-cycle pulse at an unaligned phase
