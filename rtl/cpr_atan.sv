@@ -50,15 +50,17 @@ module cpr_atan (
 
   always_ff @(posedge clk) begin
 
-    // quadrant
-    if (start_x < 0) begin
-      x[0] <= -start_x;
-      y[0] <= -start_y;
-      z[0] <= START_ANGLE + HALF_TURN;
-    end else begin
-      x[0] <= start_x;
-      y[0] <= start_y;
-      z[0] <= START_ANGLE;
+    // quadrant, loaded once a block so that the iterations hold still between blocks
+    if (in_valid) begin
+      if (start_x < 0) begin
+        x[0] <= -start_x;
+        y[0] <= -start_y;
+        z[0] <= START_ANGLE + HALF_TURN;
+      end else begin
+        x[0] <= start_x;
+        y[0] <= start_y;
+        z[0] <= START_ANGLE;
+      end
     end
 
     // iterations
