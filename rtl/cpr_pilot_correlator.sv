@@ -116,8 +116,8 @@ module cpr_pilot_correlator (
 
     always_ff @(posedge clk) begin
       if (pilot) begin
-        acc_i <= base_i + product_i;
-        acc_q <= base_q + product_q;
+        acc_i <= base_i + 13'(product_i);
+        acc_q <= base_q + 13'(product_q);
       end
     end
 
