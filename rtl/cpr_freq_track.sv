@@ -20,6 +20,10 @@ module cpr_freq_track (
   logic [15:0]        previous_theta;
   logic signed [19:0] delta;
   logic signed [20:0] error;
+  logic               error_valid;
+  logic               error_first;
+  logic [15:0]        error_theta;
+  logic [19:0]        error_tau;
   logic signed [20:0] scaled_error;
   logic               scaled_valid;
   logic               scaled_first;
@@ -49,23 +53,39 @@ module cpr_freq_track (
     end
   end
 
-  // loop error (16 * step - nu) >>> g
+  // loop error 16 * step - nu
   assign delta = {step, 4'd0};
-  assign error = 21'(delta) - 21'(signed'(frequency));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_first <= step_first;
+    error_theta <= step_theta;
+    error_tau <= step_tau;
+    error <= 21'(delta) - 21'(signed'(frequency));
+  end
+
+  // loop gain
   assign scaled_error = error >>> freq_gain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= step_valid;
+      scaled_valid <= error_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_first <= step_first;
-    scaled_theta <= step_theta;
-    scaled_tau <= step_tau;
+    scaled_first <= error_first;
+    scaled_theta <= error_theta;
+    scaled_tau <= error_tau;
     correction <= scaled_error[19:0];
   end
 
