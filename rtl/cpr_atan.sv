@@ -32,7 +32,7 @@ module cpr_atan (
     endcase
   endfunction
 
-  // The output rounding (+8) and the 45 degree pilot offset (-8192 << 4) are
+  // the output rounding (+8) and the 45 degree pilot offset (-8192 << 4) are
   // added to the starting angle instead of after the last iteration, which is
   // exact modulo 2^20 and leaves the output as plain bits of z.
   localparam logic [19:0] START_ANGLE = 20'd8 - 20'd131072;

@@ -9,7 +9,7 @@ module cpr_delay_line (
   output logic         lead_block
 );
 
-  // A beat is written in the cycle it arrives and read back READ_DISTANCE
+  // a beat is written in the cycle it arrives and read back READ_DISTANCE
   // cycles later, then passes the macro's read register and the output
   // register (DELAY_CYCLES = READ_DISTANCE + 2). Banks follow the cycle
   // parity, so the read distance must be odd for a read never to meet the
@@ -86,7 +86,7 @@ module cpr_delay_line (
     .read_data    (bank1_data)
   );
 
-  // The bank read in the previous cycle is the one that writes now. Data from
+  // the bank read in the previous cycle is the one that writes now. Data from
   // a cycle without a read is unknown and is dropped by valid downstream.
   always_ff @(posedge clk) begin
     out_data <= write_bank ? bank1_data : bank0_data;

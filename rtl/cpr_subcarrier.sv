@@ -61,7 +61,7 @@ module cpr_subcarrier
   logic             rotated_pilot;
 
   // reset and root clock gate
-  // Both flops run on the free clock. The gate stays open while the reset is
+  // both flops run on the free clock. The gate stays open while the reset is
   // asserted and one cycle after, so that the reset reaches every flop behind
   // the gate and the registers loaded from reset ones (output data) settle.
   always_ff @(posedge core_clk) begin
