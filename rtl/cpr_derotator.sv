@@ -1,0 +1,110 @@
+module cpr_derotator
+  import cpr_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic [LANES*COEF_WIDTH-1:0]  coef_cos,
+  input  logic [LANES*COEF_WIDTH-1:0]  coef_sin,
+  input  logic                         beat_valid,
+  input  logic                         beat_pilot,
+  input  logic [SUBCARRIER_BITS-1:0]   in_data,
+  output logic [SUBCARRIER_BITS-1:0]   out_data,
+  output logic                         out_valid,
+  output logic                         out_pilot
+);
+
+  localparam int W = COEF_WIDTH;
+  localparam int STAGES = 4;
+  localparam logic signed [W+8:0] ROUNDING = 2 ** (W-2);
+
+  logic [STAGES-1:0] valid_pipe;
+  logic [STAGES-1:0] pilot_pipe;
+
+  // valid and pilot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      pilot_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[STAGES-2:0], beat_valid};
+      pilot_pipe <= {pilot_pipe[STAGES-2:0], beat_pilot};
+    end
+  end
+
+  assign out_valid = valid_pipe[STAGES-1];
+  assign out_pilot = pilot_pipe[STAGES-1];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic signed [W-1:0] cosine;
+    logic signed [W-1:0] sine;
+
+    assign cosine = coef_cos[W*l +: W];
+    assign sine = coef_sin[W*l +: W];
+
+    for (genvar p = 0; p < POLARIZATIONS; p++) begin : g_polarization
+      localparam int BASE = 64*p + 16*l;
+
+      logic signed [3:0]   i_high;
+      logic signed [3:0]   q_high;
+      logic signed [4:0]   i_low;
+      logic signed [4:0]   q_low;
+      logic signed [W+3:0] i_high_sum;
+      logic signed [W+3:0] q_high_sum;
+      logic signed [W+4:0] i_low_sum;
+      logic signed [W+4:0] q_low_sum;
+      logic signed [W+8:0] i_total;
+      logic signed [W+8:0] q_total;
+      logic signed [9:0]   i_rounded;
+      logic signed [9:0]   q_rounded;
+      logic signed [7:0]   i_saturated;
+      logic signed [7:0]   q_saturated;
+      logic [15:0]         symbol;
+
+      // Each 8-bit component is split into a signed high nibble and an
+      // unsigned low nibble, so that the first stage only sums 4 by W products.
+      assign i_high = in_data[BASE + 15 -: 4];
+      assign q_high = in_data[BASE + 7 -: 4];
+      assign i_low = {1'b0, in_data[BASE + 11 -: 4]};
+      assign q_low = {1'b0, in_data[BASE + 3 -: 4]};
+
+      // stage 1, nibble partial sums
+      always_ff @(posedge clk) begin
+        i_high_sum <= i_high * cosine + q_high * sine;
+        q_high_sum <= q_high * cosine - i_high * sine;
+        i_low_sum <= i_low * cosine + q_low * sine;
+        q_low_sum <= q_low * cosine - i_low * sine;
+      end
+
+      // stage 2, combine and round
+      assign i_total = ((W+9)'(i_high_sum) <<< 4) + (W+9)'(i_low_sum) + ROUNDING;
+      assign q_total = ((W+9)'(q_high_sum) <<< 4) + (W+9)'(q_low_sum) + ROUNDING;
+
+      always_ff @(posedge clk) begin
+        i_rounded <= i_total[W+8:W-1];
+        q_rounded <= q_total[W+8:W-1];
+      end
+
+      // stage 3, saturate to 8 bits
+      always_ff @(posedge clk) begin
+        i_saturated <= saturate(i_rounded);
+        q_saturated <= saturate(q_rounded);
+      end
+
+      // stage 4
+      always_ff @(posedge clk) begin
+        symbol <= {i_saturated, q_saturated};
+      end
+
+      assign out_data[BASE +: 16] = symbol;
+    end
+  end
+
+  function automatic logic signed [7:0] saturate(logic signed [9:0] value);
+    if (value > 10'sd127)
+      return 8'sd127;
+    if (value < -10'sd128)
+      return -8'sd128;
+    return value[7:0];
+  endfunction
+
+endmodule
