@@ -87,7 +87,7 @@ module cpr_fit (
     return {majority[WIDTH-2:0], carry_in, a ^ b ^ c};
   endfunction
 
-  // Operands are sign extended to 33 bits and every sum below is taken
+  // operands are sign extended to 33 bits and every sum below is taken
   // modulo its register width, so the carry-save trees need no sign handling.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -185,7 +185,7 @@ module cpr_fit (
   end
 
   // final carry-propagate adds and broadcast register
-  // The low carry enters as the carry-in of a one-bit wider add.
+  // the low carry enters as the carry-in of a one-bit wider add.
   assign {round_carry, round_sum} = compress(word_t'(high_sum), word_t'(high_carry), word_t'(8), 1'b0);
   assign tau_total = {high_sum, 1'b1} + {high_carry, low_carry};
   assign tau_rounded = {round_sum[HIGH_BITS-1:0], 1'b1} + {round_carry[HIGH_BITS-1:0], low_carry};

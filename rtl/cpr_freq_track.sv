@@ -34,7 +34,7 @@ module cpr_freq_track (
   logic [19:0]        frequency_next;
 
   // phase step per block
-  // A first block only sets the previous theta, and its step is never used.
+  // a first block only sets the previous theta, and its step is never used.
   always_ff @(posedge clk) begin
     if (rst) begin
       step_valid <= 1'b0;

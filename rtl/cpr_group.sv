@@ -95,7 +95,7 @@ module cpr_group (
     core_rst_delayed <= core_rst;
   end
 
-  // The top logic takes core_rst directly, so one cycle past its release
+  // the top logic takes core_rst directly, so one cycle past its release
   // keeps the gates open long enough for every gated register to settle.
   assign core_reset_hold = core_rst | core_rst_delayed;
 
@@ -259,7 +259,7 @@ module cpr_group (
   assign scan_out = '0;
 
   // collection register
-  // All four partitions pulse blk_valid in the same cycle. The first tags are
+  // all four partitions pulse blk_valid in the same cycle. The first tags are
   // equal as well and are combined with OR.
   always_ff @(posedge datapath_clk) begin
     if (core_rst) begin

@@ -93,7 +93,7 @@ module cpr_input_stage (
   end
 
   // partition activity
-  // The beat at the pins is predicted to be accepted, so that each partition
+  // the beat at the pins is predicted to be accepted, so that each partition
   // gate opens in time for the edge that loads that beat into the partition.
   assign continuing = accepted & (block_q | (position != 7'd127));
   assign predicted = sym_in_valid & (sym_in_block | continuing);

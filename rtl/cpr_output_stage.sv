@@ -10,7 +10,7 @@ module cpr_output_stage (
 );
 
   // pin register
-  // The four partitions run in step, so their flags are equal. They are
+  // the four partitions run in step, so their flags are equal. They are
   // combined with OR because each partition already zeroes its data and pilot
   // on a beat that is not valid, which keeps the output zero when valid is low.
   always_ff @(posedge clk) begin

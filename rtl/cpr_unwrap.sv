@@ -35,7 +35,7 @@ module cpr_unwrap (
   logic signed [17:0] unwrapped [1:7];
 
   // phase steps
-  // Index 2*s + p is subcarrier s, polarization p. Subcarrier 0 X is the
+  // index 2*s + p is subcarrier s, polarization p. Subcarrier 0 X is the
   // reference, so its own step and unwrapped phase are zero.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,7 +55,7 @@ module cpr_unwrap (
   end
 
   // running sums in subcarrier order
-  // The sums of three and four steps go through carry-save adders, so that
+  // the sums of three and four steps go through carry-save adders, so that
   // each running sum has a single carry-propagate add.
   always_comb begin
     for (int i = 1; i < 8; i++) begin
