@@ -1,0 +1,18 @@
+module cpr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  // Every bit settles on its own, so only independent bits may share an
+  // instance. A bus whose bits must agree needs a handshake instead.
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= data_in;
+    data_out <= stage1;
+  end
+
+endmodule
