@@ -38,8 +38,18 @@
     "files": ["tb/cpr_group_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=wrap",
+      "+test=ends",
+      "+test=ring",
+      "+test=monitor",
+      "+test=markers",
+      "+test=resets",
+      "+test=disturb",
+      "+test=power_up"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",

@@ -31,8 +31,8 @@ module cpr_core_config
     .taken   ()
   );
 
-  // A ring reset clears the toggle, which must not load the ring defaults into
-  // a running core. Only with the core in reset as well are they taken.
+  // a ring reset clears the toggle, which must not load the ring defaults into
+  // a running core. only with the core in reset as well are they taken.
   always_ff @(posedge clk) begin
     if (rst && ring_reset_seen) begin
       seed_x <= SEED_X_DEFAULT;

@@ -44,7 +44,7 @@ module cpr_monitor (
     .data_out (ring_reset_seen)
   );
 
-  // While the core is in reset or the ring flag is seen, the acknowledge
+  // while the core is in reset or the ring flag is seen, the acknowledge
   // follows the request at once and nothing is read.
   assign follow = rst | ring_reset_seen;
 
@@ -136,8 +136,8 @@ module cpr_monitor (
     endcase
   end
 
-  // The read data of the macro are good only in the cycle after the read, so
-  // the word is held here and the acknowledge moves on the same edge.
+  // the macro output is good only in the cycle after the read, so the word
+  // is held here and the acknowledge moves on the same edge.
   always_ff @(posedge monitor_clk) begin
     if (word_due && !follow) begin
       fetch_word <= fetched;

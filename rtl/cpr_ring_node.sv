@@ -103,9 +103,9 @@ module cpr_ring_node
     endcase
   end
 
-  // A read keeps its low half from the same cycle as its high half, so a
+  // a read keeps its low half from the same cycle as its high half, so a
   // fetch that completes between the two data words can't tear the value.
-  // A write keeps its high half here until the low half arrives.
+  // a write keeps its high half here until the low half arrives.
   always_ff @(posedge clk) begin
     if (high_word) begin
       half <= write ? ring_in_data : read_value[15:0];
@@ -177,7 +177,7 @@ module cpr_ring_node
     ring_reset_flag <= rst;
   end
 
-  // The two toggles clear on the flag, one cycle after the other registers,
+  // the two toggles clear on the flag, one cycle after the other registers,
   // so the core has seen the flag well before it sees either toggle move.
   always_ff @(posedge clk) begin
     if (ring_reset_flag) begin

@@ -6,8 +6,8 @@ module cpr_sync #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // Every bit settles on its own, so only independent bits may share an
-  // instance. A bus whose bits must agree needs a handshake instead.
+  // every bit settles on its own, so only independent bits may share an
+  // instance. a bus whose bits must agree needs a handshake instead.
   logic [WIDTH-1:0] stage1;
 
   always_ff @(posedge clk) begin
