@@ -17,6 +17,7 @@ CONFIG_SETTLE = 400
 AMPLITUDE = 60
 NOISE = 1.5
 POLARIZATION_OFFSET = (0.0, 0.004)
+FETCH_SPACING = 260
 
 # bench actions
 CONFIG = 1
@@ -113,8 +114,8 @@ class Scenario:
         self.action(CONFIG, word=config_word(self.config))
         self.idle(settle)
 
-    def action(self, kind, cycle=None, cycle2=0, src=0, addr=0, word=0, mask=0):
-        self.actions.append([kind, self.now if cycle is None else cycle, cycle2, src, addr, word, mask])
+    def action(self, kind, cycle=None, cycle2=0, src=0, addr=0, word=0, mask=0, offset=0):
+        self.actions.append([kind, self.now if cycle is None else cycle, cycle2, src, addr, word, mask, offset])
         return self.actions[-1]
 
     def new_channel(self, *args, **kwargs):
@@ -243,7 +244,7 @@ def resolve_actions(scenario, model, result):
         elif kind == COLLIDE:
             captured = [e for e in result.estimates if e.fit_index == addr and e.cycle < cycle2 + 100]
             word_a, word_b = m.monitor_words(captured[-1])
-            action[5], action[6] = word_a if src == 0 else word_b
+            action[5], action[6] = word_a if src & 0x7F == 0 else word_b
 
 
 # scenarios
@@ -257,9 +258,9 @@ def scenario_workload(width):
     sc.blocks(36)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
-    sc.idle(200)
+    sc.idle(FETCH_SPACING)
     sc.action(FETCH, src=2, addr=1)
-    sc.idle(200)
+    sc.idle(FETCH_SPACING)
     sc.checks.append(("estimates", None))
     return sc
 
@@ -335,33 +336,33 @@ def scenario_monitor(width):
     sc.configure(0x11D7, 0x5A3C, 3)
     sc.new_channel(0.05, -0.025, freq=0.005)
     start = sc.now
-    sc.blocks(12, extra=100)
+    sc.blocks(32, extra=100)
     sc.idle(20)
     sc.new_channel(0.31, 0.035, freq=-0.004)
     second = sc.now
-    sc.blocks(12)
+    sc.blocks(32)
     sc.idle(400)
-    # capture of fitted block f happens after pilot 120 of its block
-    pilot_cycles = [start + 128 * k + 120 for k in range(12)] + [second + 128 * k + 120 for k in range(12)]
-    offsets = (-6, 0, 4, 8, 12, 16, 22, 30)
-    for trial, fitted in enumerate(range(2, 24, 3)):
-        same = trial % 2 == 0
-        src = (trial // 2) % 2
-        target = pilot_cycles[fitted] + offsets[trial]
-        sc.action(COLLIDE, cycle=target - 240, cycle2=target, src=src,
-                  addr=fitted if same else fitted - 1, mask=1 if same else 0)
-    for address in range(24):
+
+    # fetches aimed around the capture of fitted block f, in core cycles from its fb word
+    pilot_cycles = [start + 128 * k + 120 for k in range(32)] + [second + 128 * k + 120 for k in range(32)]
+    same_offsets = (-14, -11, -9, -7, -5, -3, -12, -8, -4, -6)
+    other_offsets = (-12, -9, -6, -4, -2, 0, -10, -7, -5, -3)
+    for pair in range(10):
+        fitted = 2 + 6 * pair
+        pilot = pilot_cycles[fitted]
+        sc.action(COLLIDE, cycle=pilot - 330, cycle2=pilot, src=0x80 | pair % 2, addr=fitted,
+                  offset=same_offsets[pair])
+        fitted += 2
+        pilot = pilot_cycles[fitted]
+        sc.action(COLLIDE, cycle=pilot - 100, cycle2=pilot, src=(pair + 1) % 2, addr=fitted - 1,
+                  offset=other_offsets[pair])
+    for address in range(64):
         for src in (0, 1):
             sc.action(FETCH, src=src, addr=address)
-            sc.idle(190)
-    sc.action(FETCH, src=2, addr=0)
-    sc.idle(190)
-    sc.action(FETCH, src=2, addr=1)
-    sc.idle(190)
-    sc.action(FETCH, src=2, addr=9)
-    sc.idle(190)
-    sc.action(FETCH, src=3, addr=0)
-    sc.idle(190)
+            sc.idle(FETCH_SPACING)
+    for src, address in ((2, 0), (2, 1), (2, 9), (3, 0)):
+        sc.action(FETCH, src=src, addr=address)
+        sc.idle(FETCH_SPACING)
     sc.checks.append(("estimates", None))
     return sc
 
@@ -390,10 +391,10 @@ def scenario_markers(width):
     sc.blocks(2)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
-    sc.idle(200)
-    for address in range(0, 13):
+    sc.idle(FETCH_SPACING)
+    for address in range(0, 16):
         sc.action(FETCH, src=0, addr=address)
-        sc.idle(190)
+        sc.idle(FETCH_SPACING)
     sc.checks.append(("estimates", None))
     return sc
 
@@ -413,7 +414,7 @@ def scenario_resets(width):
     sc.idle(250)
     # long reset with a fetch inside, a marker at edge 3 is dropped
     sc.new_channel(0.25, 0.01, freq=-0.002)
-    sc.action(FETCH_IN_RESET, cycle=sc.now + 40)
+    sc.action(FETCH_IN_RESET, cycle=sc.now + 150)
     sc.core_reset(700)
     sc.valid[-1], sc.block[-1] = 1, 1
     sc.tx_pos = 1
@@ -423,9 +424,9 @@ def scenario_resets(width):
     sc.blocks(3)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
-    sc.idle(200)
+    sc.idle(FETCH_SPACING)
     sc.action(FETCH, src=2, addr=1)
-    sc.idle(200)
+    sc.idle(FETCH_SPACING)
     sc.checks.append(("estimates", None))
     return sc
 
@@ -459,7 +460,7 @@ def scenario_power_up(width):
     sc.blocks(6)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
-    sc.idle(200)
+    sc.idle(FETCH_SPACING)
     sc.checks.append(("estimates", None))
     return sc
 
@@ -514,12 +515,12 @@ def write_aux(path, sc, result):
     lines = [HEADER]
     first_valid = next((c for c in range(len(sc.valid)) if sc.valid[c] and sc.block[c]), 0)
     lines.append(hex_word(0 << 248 | len(sc.valid) << 216 | sc.coef_width << 184
-                          | m.LATENCY << 152 | result.accepted << 120 | first_valid << 88))
+                          | m.LATENCY << 152 | sum(result.out_valid) << 120 | first_valid << 88))
     for est in result.estimates:
         lines.append(hex_word(1 << 248 | est.cycle << 216 | est.fb << 64))
-    for kind, cycle, cycle2, src, addr, word, mask in sorted(sc.actions, key=lambda a: a[1]):
+    for kind, cycle, cycle2, src, addr, word, mask, offset in sorted(sc.actions, key=lambda a: a[1]):
         lines.append(hex_word(2 << 248 | cycle << 216 | cycle2 << 184 | kind << 176 | src << 168
-                              | addr << 160 | word << 64 | mask))
+                              | addr << 160 | (offset & 0xFFFFFFFF) << 128 | word << 64 | mask))
     lines.append(hex_word(0xFF << 248))
     open(path, "w").write("\n".join(lines) + "\n")
 
