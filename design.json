@@ -55,7 +55,7 @@
   "model": "model/cpr_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/cpr_group/config.mk", "sdc": ["constraints/cpr_group.sdc"]},
+  "flow": {"config": "flow/cpr_group/config.mk", "sdc": ["constraints/cpr_group/flow.sdc"]},
   "goal": {"figure": "bench_symbols_per_cycle", "claimed": 16},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,95 @@
+include = "signoff/cpr_group.limits.toml"
+design = "design.json"
+
+[vars]
+views = "build/cpr_subcarrier/views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_group/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_group/shift.sdc"]
+
+# budgets of the project's own for the scan ports, and for the data ports in shift
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "sym_in_*"
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "sym_out_*"
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["shift"]
+output_pct = [0, 55]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "cpr_subcarrier"
+lef = "$views/cpr_subcarrier.lef"
+lib = { slow = "$views/cpr_subcarrier_SS.lib", typical = "$views/cpr_subcarrier_TT.lib", fast = "$views/cpr_subcarrier_FF.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a cpr_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the pins drive the registered resets directly"
+
+# ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_reset_flag", "u_ring_node.config_toggle", "u_ring_node.fetch_request"]
+reason = "ring reset flag and the configuration load and fetch request toggles, each into its own cpr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.seed_x", "u_ring_node.seed_y", "u_ring_node.freq_gain", "u_ring_node.fetch_addr"]
+reason = "held ring registers, taken by the core only on a change of the synchronized load or request toggle"
+
+# core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_monitor.u_request.taken", "core_rst"]
+reason = "fetch acknowledge toggle and the registered core reset for FETCH_STATUS, each into its own cpr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_monitor.fetch_word"]
+reason = "held fetch word, copied into FETCH_DATA only on a change of the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped at the floorplan and stitched after global placement"
+
+[files]
+synth = "build/cpr_group/synth.v"
+odb = "build/cpr_group/final.odb"
