@@ -137,9 +137,12 @@ module cpr_monitor (
   end
 
   // the macro output is good only in the cycle after the read, so the word
-  // is held here and the acknowledge moves on the same edge.
+  // is held here and the acknowledge moves on the same edge. both resets
+  // together clear it, so a fetch in core reset after power-up returns zero.
   always_ff @(posedge monitor_clk) begin
-    if (word_due && !follow) begin
+    if (rst && ring_reset_seen) begin
+      fetch_word <= 64'd0;
+    end else if (word_due && !follow) begin
       fetch_word <= fetched;
     end
   end
