@@ -28,16 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cpr_group_tb",
-    "files": ["tb/cpr_group_tb.sv"],
+    "files": [
+      "tb/cpr_group_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -53,9 +75,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "cpr_subcarrier"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cpr_group/config.mk", "sdc": ["constraints/cpr_group/flow.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": 16},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cpr_group/config.mk",
+    "sdc": [
+      "constraints/cpr_group/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -98,7 +98,8 @@ accepted. Only accepted beats enter the partitions, and only they leave with
        this beat at pos 0
 
 A core reset also ends the assignment. The marker error count (16 bits,
-saturating) counts missing and early markers. The first block of an assignment
+saturating) counts missing and early markers, and the assignment count (16
+bits) wraps. The first block of an assignment
 is tagged first. A block that follows another block of the same assignment is
 never first.
 
@@ -207,11 +208,13 @@ The residual frequency ν (20 bits) is a first-order loop on the block-to-block
 change of θ, with gain 2^−g, g being the 4-bit ring field FREQ_GAIN. For the
 first block of an assignment, ν = 0 and θ is kept as θ_prev. For each later
 block, with Δ = 16·d(θ, θ_prev) (20 bits),
-ν' = ν + ((Δ − ν) >>> g), and θ_prev = θ. The loop restarts at every first
+ν' = ν + ((Δ − ν) >>> g), and θ_prev = θ. The difference Δ − ν is formed
+at 21 bits before the shift, and the sum is taken modulo 2^20. The loop restarts at every first
 block, because a new assignment can come from another leaf transceiver.
 
 The feedback bus carries ``fb_data`` = {τ_fine, ν'} with ``fb_valid`` high for
-one cycle for each fitted block.
+one cycle for each fitted block, and is zero while ``fb_valid`` is low. A first
+block carries ν' = 0.
 
 Estimate broadcast
 ------------------
@@ -365,22 +368,28 @@ rises (the pin rising at least 100 ps before it):
        has sampled ``ring_in_valid`` low.
 
 A core reset alone flushes the datapath and ends the assignment. Beats sampled
-while it lasts are dropped, and the output carries valid low from the first
-edge of the reset until accepted beats leave L cycles after it ends. The
+while it lasts are dropped. The output carries valid low and zero data from the
+second rising edge after ``core_rst_n`` falls, which is the first edge of the
+registered reset, until accepted beats leave L cycles after it ends. The
 configuration copy in the core is kept. A fetch requested while the core is in
 reset is acknowledged at once with unchanged data, and FETCH_STATUS reports
 the core reset.
 
 A ring reset alone returns the ring node's registers to their defaults and
-drops ring words while it lasts. The core keeps its configuration copy and its
+drops ring words from the second ring edge after ``ring_rst_n`` falls until
+it ends. The core keeps its configuration copy and its
 traffic. The ring domain holds a reset flag from the first edge of its
 registered reset until one ring cycle after it ends, and the core synchronizes
 that flag. While the core sees the flag, it follows the configuration load
-toggle without loading. The flag outlasts the clearing of the toggle for any
-pulse width, because it is made from the registered reset itself.
+toggle without loading. The load and fetch toggles are cleared from the flag,
+one ring cycle after the other registers, so the core sees the flag before a
+toggle changes for any pulse width. The core clock must run while the flag is
+set, for at least 3 core cycles.
 
 When both resets are asserted together, the core's configuration copy is set
-to the ring defaults, so the core starts with the documented configuration.
+to the ring defaults and the held fetch word is cleared, so the core starts
+with the documented configuration. A CONFIG_LOAD during a core reset alone is
+loaded.
 At power-up both resets must be asserted for at least 8 cycles of each clock.
 
 Configuration and fetches

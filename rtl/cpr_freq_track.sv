@@ -8,6 +8,7 @@ module cpr_freq_track (
   input  logic [3:0]  freq_gain,
   output logic        fb_valid,
   output logic [39:0] fb_data,
+  output logic [39:0] fit_word,
   output logic [15:0] fit_theta,
   output logic        fit_first
 );
@@ -108,10 +109,13 @@ module cpr_freq_track (
 
   always_ff @(posedge clk) begin
     if (scaled_valid) begin
-      fb_data <= {scaled_tau, frequency_next};
+      fit_word <= {scaled_tau, frequency_next};
       fit_theta <= scaled_theta;
       fit_first <= scaled_first;
     end
   end
+
+  // zero between words, so the bus is known from the first cycle after reset
+  assign fb_data = fb_valid ? fit_word : 40'd0;
 
 endmodule

@@ -75,6 +75,7 @@ module cpr_group (
   logic [15:0]  est_theta;
   logic [15:0]  est_tau;
   logic [19:0]  tau_fine;
+  logic [39:0]  fit_word;
   logic [15:0]  fit_theta;
   logic         fit_first;
 
@@ -314,6 +315,7 @@ module cpr_group (
     .freq_gain   (freq_gain),
     .fb_valid    (fb_valid),
     .fb_data     (fb_data),
+    .fit_word    (fit_word),
     .fit_theta   (fit_theta),
     .fit_first   (fit_first)
   );
@@ -339,8 +341,8 @@ module cpr_group (
     end
   end
 
-  assign last_fit = {fit_theta, fb_data, 8'd0};
-  assign cap_word_a = {fit_theta, fb_data, marker_errors[6:0], fit_first};
+  assign last_fit = {fit_theta, fit_word, 8'd0};
+  assign cap_word_a = {fit_theta, fit_word, marker_errors[6:0], fit_first};
 
   // configuration and monitor
   cpr_ring_node u_ring_node (

@@ -86,7 +86,9 @@ module cpr_unwrap (
   always_ff @(posedge clk) begin
     out_first <= step_first;
     out_reference <= reference;
-    unwrapped <= running;
+    for (int i = 1; i < 8; i++) begin
+      unwrapped[i] <= running[i];
+    end
   end
 
   always_comb begin
