@@ -1,0 +1,10 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name core_clk -period 888 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan enable and test mode stay free here, so that one run repairs the
+# functional paths and the hold of the shift paths.
+source constraints/cpr_subcarrier/interface.sdc

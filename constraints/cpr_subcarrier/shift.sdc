@@ -1,0 +1,12 @@
+set_units -time ps -capacitance fF
+
+# core clock at the tester rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan shift holds the scan multiplexers on the chain input and every clock
+# gate open.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source constraints/cpr_subcarrier/interface.sdc
