@@ -48,34 +48,53 @@ module cpr_derotator
       logic signed [3:0]   q_high;
       logic signed [4:0]   i_low;
       logic signed [4:0]   q_low;
+      logic signed [W+2:0] i_cos_high;
+      logic signed [W+3:0] i_cos_low;
+      logic signed [W+2:0] q_sin_high;
+      logic signed [W+3:0] q_sin_low;
+      logic signed [W+2:0] q_cos_high;
+      logic signed [W+3:0] q_cos_low;
+      logic signed [W+2:0] i_sin_high;
+      logic signed [W+3:0] i_sin_low;
       logic signed [W+3:0] i_high_sum;
-      logic signed [W+3:0] q_high_sum;
       logic signed [W+4:0] i_low_sum;
+      logic signed [W+3:0] q_high_sum;
       logic signed [W+4:0] q_low_sum;
       logic signed [W+8:0] i_total;
       logic signed [W+8:0] q_total;
       logic signed [9:0]   i_rounded;
       logic signed [9:0]   q_rounded;
-      logic signed [7:0]   i_saturated;
-      logic signed [7:0]   q_saturated;
       logic [15:0]         symbol;
 
       // Each 8-bit component is split into a signed high nibble and an
-      // unsigned low nibble, so that the first stage only sums 4 by W products.
+      // unsigned low nibble, so that the first stage holds only 4 by W
+      // products and no later stage adds more than three terms.
       assign i_high = in_data[BASE + 15 -: 4];
       assign q_high = in_data[BASE + 7 -: 4];
       assign i_low = {1'b0, in_data[BASE + 11 -: 4]};
       assign q_low = {1'b0, in_data[BASE + 3 -: 4]};
 
-      // stage 1, nibble partial sums
+      // stage 1, nibble products
       always_ff @(posedge clk) begin
-        i_high_sum <= i_high * cosine + q_high * sine;
-        q_high_sum <= q_high * cosine - i_high * sine;
-        i_low_sum <= i_low * cosine + q_low * sine;
-        q_low_sum <= q_low * cosine - i_low * sine;
+        i_cos_high <= i_high * cosine;
+        i_cos_low <= i_low * cosine;
+        q_sin_high <= q_high * sine;
+        q_sin_low <= q_low * sine;
+        q_cos_high <= q_high * cosine;
+        q_cos_low <= q_low * cosine;
+        i_sin_high <= i_high * sine;
+        i_sin_low <= i_low * sine;
       end
 
-      // stage 2, combine and round
+      // stage 2, sums of equal weight
+      always_ff @(posedge clk) begin
+        i_high_sum <= (W+4)'(i_cos_high) + (W+4)'(q_sin_high);
+        i_low_sum <= (W+5)'(i_cos_low) + (W+5)'(q_sin_low);
+        q_high_sum <= (W+4)'(q_cos_high) - (W+4)'(i_sin_high);
+        q_low_sum <= (W+5)'(q_cos_low) - (W+5)'(i_sin_low);
+      end
+
+      // stage 3, combine and round
       assign i_total = ((W+9)'(i_high_sum) <<< 4) + (W+9)'(i_low_sum) + ROUNDING;
       assign q_total = ((W+9)'(q_high_sum) <<< 4) + (W+9)'(q_low_sum) + ROUNDING;
 
@@ -84,15 +103,9 @@ module cpr_derotator
         q_rounded <= q_total[W+8:W-1];
       end
 
-      // stage 3, saturate to 8 bits
+      // stage 4, saturate to 8 bits
       always_ff @(posedge clk) begin
-        i_saturated <= saturate(i_rounded);
-        q_saturated <= saturate(q_rounded);
-      end
-
-      // stage 4
-      always_ff @(posedge clk) begin
-        symbol <= {i_saturated, q_saturated};
+        symbol <= {saturate(i_rounded), saturate(q_rounded)};
       end
 
       assign out_data[BASE +: 16] = symbol;
