@@ -66,15 +66,17 @@ module cpr_derotator
       logic signed [9:0]   q_rounded;
       logic [15:0]         symbol;
 
-      // Each 8-bit component is split into a signed high nibble and an
+      // each 8-bit component is split into a signed high nibble and an
       // unsigned low nibble, so that the first stage holds only 4 by W
-      // products and no later stage adds more than three terms.
+      // products and no later stage adds more than three terms
       assign i_high = in_data[BASE + 15 -: 4];
       assign q_high = in_data[BASE + 7 -: 4];
       assign i_low = {1'b0, in_data[BASE + 11 -: 4]};
       assign q_low = {1'b0, in_data[BASE + 3 -: 4]};
 
       // stage 1, nibble products
+      // the widths hold coefficients up to 2^(W-1) - 1 in magnitude, which is
+      // all cpr_sincos produces, so a coefficient of -2^(W-1) would wrap
       always_ff @(posedge clk) begin
         i_cos_high <= i_high * cosine;
         i_cos_low <= i_low * cosine;

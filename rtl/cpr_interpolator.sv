@@ -97,6 +97,8 @@ module cpr_interpolator
   end
 
   // numbers of blocks that reached pos 120, oldest in slot 0
+  // a third number pushes out the oldest, which only happens when estimates
+  // stop coming for completed blocks
   assign pending_take = estimate_valid && pending_valid[0];
 
   always_comb begin
@@ -148,7 +150,7 @@ module cpr_interpolator
   assign tau_scaled = (sc_index[1] ^ sc_index[0]) ? estimate_tau : estimate_tau + (estimate_tau << 1);
   assign subcarrier_phase = sc_index[1] ? estimate_theta + tau_scaled : estimate_theta - tau_scaled;
 
-  // An estimate that finds no block number waiting is dropped.
+  // an estimate that finds no block number waiting is dropped
   always_ff @(posedge clk) begin
     if (rst)
       arrival_valid <= 1'b0;
@@ -203,6 +205,9 @@ module cpr_interpolator
   assign held_keep[0] = held_live[0] && !((take_first || take_centroid) && !head_index);
   assign held_keep[1] = held_live[1] && !((take_first || take_centroid) && head_index);
 
+  // held queue, oldest in slot 0
+  // an arrival into a full queue pushes out the oldest, the one furthest
+  // behind the data
   always_comb begin
     survivor[0] = held_keep[0] ? held[0] : held[1];
     survivor[1] = held[1];
@@ -278,8 +283,8 @@ module cpr_interpolator
     end
   end
 
-  // Each lane keeps 512*phi_a + 256 + t*delta and steps it by 4*delta a beat,
-  // which is the interpolation formula without a multiplier.
+  // each lane keeps 512*phi_a + 256 + t*delta and steps it by 4*delta a beat,
+  // which is the interpolation formula without a multiplier
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [PHASE_BITS-1:0] delta;
     logic [PHASE_BITS-1:0]        start;
