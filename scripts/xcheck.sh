@@ -8,4 +8,5 @@ mkdir -p "$out"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 iverilog -g2012 -o "$out/xcheck.vvp" -s cpr_xcheck_tb "${rtl[@]}" tb/models/*.v tb/cpr_xcheck_tb.sv
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
-test "$(tail -n 1 "$out/xcheck.log")" = "XCHECK PASS"
+grep -qx "XCHECK PASS" "$out/xcheck.log"
+! grep -q "XCHECK FAIL" "$out/xcheck.log"
