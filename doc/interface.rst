@@ -81,7 +81,8 @@ Top ports
      - 40
      - north
      - core
-     - {timing phase τ_fine [39:20], residual frequency ν [19:0]}
+     - {timing phase τ' [39:20], residual frequency ν' [19:0]}, zero while
+       ``fb_valid`` is low
    * - ``fb_valid``
      - out
      - 1
@@ -315,11 +316,11 @@ zero.
      - Address
      - Word
    * - 0
-     - block number mod 256
-     - monitor A: {θ [63:48], τ_fine [47:28], ν [27:8], marker errors [7:1]
+     - fitted block count mod 256
+     - monitor A: {θ' [63:48], τ' [47:28], ν' [27:8], marker errors [7:1]
        (low bits of the count), first [0]}
    * - 1
-     - block number mod 256
+     - fitted block count mod 256
      - monitor B: the eight pilot powers, subcarrier 3 Y in [63:56] down to
        subcarrier 0 X in [7:0]
    * - 2
@@ -328,7 +329,7 @@ zero.
        assignments [31:16], zero [15:2], active [1], assigned [0]}
    * - 2
      - 1
-     - last fit: {θ [63:48], τ_fine [47:28], ν [27:8], zero [7:0]}
+     - last fit: {θ' [63:48], τ' [47:28], ν' [27:8], zero [7:0]}
    * - 2
      - 2 to 255
      - zero
@@ -372,4 +373,5 @@ Requests that meet
    * - Symbols during a core reset
      - dropped; output valid is low
    * - Both resets together
-     - the core's configuration copy takes the register defaults
+     - the core's configuration copy takes the register defaults and the
+       held fetch word is cleared

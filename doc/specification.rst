@@ -184,9 +184,10 @@ The top takes the eight block phases φ[s][p] when all four partitions pulse
 ``blk_valid`` together, and fits a common phase θ and a timing phase τ to
 φ[s][p] = θ + f_s·τ. Every block is unwrapped against itself in subcarrier
 order before the fit, so an earlier wrong estimate never carries into a later
-block. The unwrap assumes that adjacent subcarriers differ in phase by less
-than half a turn, which holds while the timing phase stays under a quarter
-turn for each step of f.
+block. The unwrap assumes that adjacent subcarriers, two steps of f apart,
+differ in phase by less than half a turn. With a timing phase τ, one block
+phase can be off by up to 0.5 − 2|τ| turn before the unwrap slips, which is
+a quarter turn at the planned |τ| ≤ 1/8 turn.
 
 With d(a, b) the 16-bit signed difference of a − b:
 
@@ -204,17 +205,31 @@ with equal weights.
 Frequency tracker
 -----------------
 
-The residual frequency ν (20 bits) is a first-order loop on the block-to-block
-change of θ, with gain 2^−g, g being the 4-bit ring field FREQ_GAIN. For the
-first block of an assignment, ν = 0 and θ is kept as θ_prev. For each later
-block, with Δ = 16·d(θ, θ_prev) (20 bits),
-ν' = ν + ((Δ − ν) >>> g), and θ_prev = θ. The difference Δ − ν is formed
-at 21 bits before the shift, and the sum is taken modulo 2^20. The loop restarts at every first
-block, because a new assignment can come from another leaf transceiver.
+Because every f_s is odd, (θ + ½, τ + ½) gives the same eight phases as
+(θ, τ), and the fit always returns the branch with τ in (−¼, ¼) turn. The
+subcarrier phases do not depend on the branch, but θ jumps by half a turn
+when the timing phase crosses a quarter turn. The tracker therefore follows
+one branch through the assignment before it differentiates θ.
 
-The feedback bus carries ``fb_data`` = {τ_fine, ν'} with ``fb_valid`` high for
-one cycle for each fitted block, and is zero while ``fb_valid`` is low. A first
-block carries ν' = 0.
+With d20(a, b) the 20-bit signed difference of a − b, for each fitted block:
+
+1. For a first block, τ' = τ_fine and θ' = θ.
+2. For a later block, with e = d20(τ_fine, τ'_prev): if |e| > 2^18, then
+   τ' = τ_fine + 2^19 (modulo 2^20) and θ' = θ + 2^15 (modulo 2^16).
+   Otherwise τ' = τ_fine and θ' = θ.
+3. τ'_prev = τ' and θ'_prev = θ' for the next block.
+
+The residual frequency ν (20 bits) is a first-order loop on the block-to-block
+change of θ', with gain 2^−g, g being the 4-bit ring field FREQ_GAIN. For a
+first block ν' = 0. For each later block, with Δ = 16·d(θ', θ'_prev) (20
+bits) and r = 2^(g−1) for g ≥ 1 or 0 for g = 0,
+ν' = ν + ((Δ − ν + r) >>> g). The sum Δ − ν + r is formed at 21 bits before
+the shift, and ν' is taken modulo 2^20. The rounding term keeps the loop from
+settling short of a positive Δ. The loop restarts at every first block,
+because a new assignment can come from another leaf transceiver.
+
+The feedback bus carries ``fb_data`` = {τ', ν'} with ``fb_valid`` high for one
+cycle for each fitted block, and is zero while ``fb_valid`` is low.
 
 Estimate broadcast
 ------------------
@@ -388,9 +403,12 @@ set, for at least 3 core cycles.
 
 When both resets are asserted together, the core's configuration copy is set
 to the ring defaults and the held fetch word is cleared, so the core starts
-with the documented configuration. A CONFIG_LOAD during a core reset alone is
-loaded.
-At power-up both resets must be asserted for at least 8 cycles of each clock.
+with the documented configuration. Together means that ``core_rst_n`` is
+still low at least 2 ring cycles plus 3 core cycles after ``ring_rst_n``
+falls, because the core sees the ring reset only through the flag. A
+CONFIG_LOAD during a core reset alone is loaded.
+At power-up both resets must be asserted together for at least 8 ring cycles
+(80 ns).
 
 Configuration and fetches
 -------------------------
@@ -400,13 +418,19 @@ in the ring domain and copied into the core when a write to CONFIG_LOAD
 toggles the load bit. The core samples the toggle through a synchronizer and
 copies the held registers within 4 core cycles. A packet takes 3 ring cycles,
 so no later write can change a held register while it is copied. New seeds
-take effect at the next marker, and a new gain at the next fitted block.
+take effect at the next marker, and a new gain at the next fitted block. For a
+marker or a fitted block within 4 core cycles of the toggle the order is free,
+so it may use either the old or the new value.
 
 A fetch reads 64 bits of core state. A write to FETCH_ADDR toggles a request,
 which the core samples through a synchronizer. The core reads the source,
 holds the word and toggles an acknowledge, which the ring samples through a
 synchronizer before it copies the word into FETCH_DATA_HI and FETCH_DATA_LO
 and sets READY. A write to FETCH_ADDR while READY is 0 is ignored.
+
+FETCH_STATUS.CORE_RESET follows the core reset 2 to 3 ring cycles late. A
+fetch started in that window after a core reset begins or ends may return
+either the unchanged word or a word read from the core. The order is free.
 
 The two monitor SRAMs are single-port. When a capture write and a fetch read
 need one SRAM in the same cycle, the write goes first and the read follows in
