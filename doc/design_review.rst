@@ -170,3 +170,71 @@ Second review
      - The core synchronizes a flag made from the ring's registered reset,
        which lasts one ring cycle past it.
      - ``test=ring`` with a one-cycle pulse at an unaligned phase
+
+Review of the specification's changes
+-------------------------------------
+
+The changes that the specification made to the plan (per-block fit, first
+tags and estimate matching, acceptance rules, pilot points, the iterative
+arctangent, the added partition ports and the reset and crossing rules) were
+reviewed in the same way. The checks that held are the fit at θ = 0.49 turn
+with τ of 0.2 and 0.24 turn, back-to-back early markers with the block
+numbers wrapping, a first block cut at pos 10, a one-cycle ring reset at every
+phase, and the latency sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - With θ = 0.1 and τ drifting 0.2495, 0.2500, 0.2505 turn, the fit
+       changes branch to θ = −0.4, τ = −0.25. The subcarrier phases stay
+       right, but the tracker sees a half-turn step and ν jumps by 1/16 turn
+       per block at g = 3.
+     - serious
+     - The tracker follows one branch through the assignment (τ', θ') and
+       differentiates θ' (specification, Frequency tracker).
+     - ``test=workload`` with a timing-phase ramp through ±0.25 turn
+   * - LR-2
+     - At τ = 0.24 turn a 9 degree error on one phase makes the unwrap slip
+       a turn, and the stated range read as 2τ < ¼.
+     - minor
+     - The range is stated as 0.5 − 2|τ| of error on one phase. Combining the
+       polarizations before the chain would double it, which is not done
+       because the planned |τ| ≤ 1/8 turn already leaves a quarter turn.
+     - specification, Fit
+   * - LR-3
+     - Both pins low together for 8 core cycles load no defaults, because the
+       core sees the ring reset only through the flag 10 to 23 ns later.
+     - serious
+     - "Together" has a stated overlap, and power-up asks for 8 ring cycles.
+     - ``test=power_up``
+   * - LR-4
+     - The tracker update rounded toward minus infinity, so with g = 15 and
+       Δ = +20000 ν never moved.
+     - minor
+     - The update adds 2^(g−1) before the shift.
+     - model unit checks, bench runs with g = 0 and 15
+   * - LR-5
+     - The monitor address was named as the block number, which differs from
+       the fitted block count after a cut block.
+     - minor
+     - The fetch sources name the fitted block count.
+     - ``test=monitor``
+   * - LR-6
+     - A fetch near a change of CORE_RESET, and a marker within the copy time
+       of CONFIG_LOAD, had no stated outcome.
+     - minor
+     - Both orders are stated as free.
+     - bench keeps 5 cycles away from both windows
+   * - LR-7
+     - The arctangent section still described 16 pipeline stages, and results
+       can come 121 cycles apart, not 128.
+     - minor
+     - The section describes the iterative unit and the 121-cycle spacing.
+     - specification, Arctangent
