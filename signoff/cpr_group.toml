@@ -1,4 +1,4 @@
-include = "signoff/cpr_group.limits.toml"
+include = ["signoff/cpr_group.limits.toml", "signoff/cpr_group.power.toml"]
 design = "design.json"
 
 [vars]

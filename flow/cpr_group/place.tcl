@@ -1,0 +1,34 @@
+source flow/cpr_group/settings.tcl
+source flow/cpr_group/scan.tcl
+load_stage pdn
+set_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# the spine is mostly routing, so cells are packed close to their pins
+global_placement -density [flow_setting PLACE_DENSITY] -pad_left 1 -pad_right 1 -timing_driven
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+stitch_scan_chains
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+buffer_ports -inputs -outputs
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded
+report_design_area
+save_stage placed

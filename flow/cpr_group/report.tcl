@@ -1,0 +1,39 @@
+source flow/cpr_group/settings.tcl
+set mode $::env(MODE)
+read_timing
+read_db $build_dir/placed.odb
+read_sdc constraints/cpr_group/$mode.sdc
+set_parasitics
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} > $build_dir/${mode}_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/${mode}_hold_paths.txt
+
+# cell counts and utilization, sign-off style (cells, taps and macros over the core)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+array set count {logic 0 buffer 0 flop 0 physical 0 macro 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    incr count(macro)
+  } elseif {[$master getType] ne "CORE"} {
+    incr count(physical)
+  } elseif {[regexp {^(SDF|DFF)} $name]} {
+    incr count(flop)
+  } elseif {[regexp {^(BUF|HB|TIE)} $name]} {
+    incr count(buffer)
+  } else {
+    incr count(logic)
+  }
+}
+puts [format "cells: %d flops, %d logic, %d buffers and ties, %d taps and endcaps, %d macros" \
+  $count(flop) $count(logic) $count(buffer) $count(physical) $count(macro)]
+puts [format "utilization: %.1f%% of %.0f um2" [expr {100.0 * $used / $core_area}] $core_area]

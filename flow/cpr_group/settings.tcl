@@ -1,0 +1,98 @@
+set_thread_count 8
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/cpr_group
+if {[info exists ::env(SUBCARRIER_VIEWS)]} {
+  set views_dir $::env(SUBCARRIER_VIEWS)
+} else {
+  set views_dir build/cpr_subcarrier/views
+}
+
+# libraries
+set lib_dir $platform_dir/lib/NLDM
+proc kit_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib
+      if {[file exists $name.gz]} { set name $name.gz }
+      lappend files $name
+    }
+  }
+  return $files
+}
+
+proc read_views {} {
+  global platform_dir views_dir lib_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+  read_lef [lindex [glob $views_dir/*.lef] 0]
+}
+
+proc read_timing {} {
+  global lib_dir views_dir
+  define_corners slow fast
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach file [kit_libs $kit_corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner [lindex [glob $views_dir/*${kit_corner}*.lib] 0]
+  }
+}
+
+# M8 and M9 get the extraction rules' resistance, without which the power
+# grid analysis stops
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {name} {
+  global build_dir
+  read_timing
+  read_db $build_dir/$name.odb
+  read_sdc constraints/cpr_group/flow.sdc
+  set_parasitics
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# values shared with the floorplan check live in config.mk
+proc flow_setting {name} {
+  set file [open flow/cpr_group/config.mk]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^export $name\\s*\\??=\\s*(.*)\$" $text -> value]} {
+    error "flow/cpr_group/config.mk has no $name"
+  }
+  return [string trim $value]
+}
+
+proc set_routing {} {
+  set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
+  set_routing_layers -clock [flow_setting MIN_CLK_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
+  set_global_routing_layer_adjustment [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER] 0.25
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc snap {value grid} {
+  return [expr {round(round($value / $grid) * $grid * 1000.0) / 1000.0}]
+}
