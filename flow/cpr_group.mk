@@ -32,10 +32,12 @@ cpr_group-place: $(GROUP_DIR)/placed.odb
 cpr_group-groute: $(GROUP_DIR)/groute.odb
 cpr_group-pictures: runs/cpr_group_placed.png
 
-$(GROUP_DIR)/synth.v: $(GROUP_RTL) flow/cpr_group/config.mk
+$(GROUP_DIR)/synth.v: $(GROUP_RTL) flow/cpr_group/config.mk $(wildcard $(SUBCARRIER_VIEWS)/*)
 	mkdir -p $(GROUP_DIR)
 	$(GROUP_ORFS_MAKE) $(GROUP_RESULTS)/1_2_yosys.v
-	cp $(GROUP_RESULTS)/1_2_yosys.v $@
+	# a partition that stands in as RTL keeps its localparam on the instance,
+	# which the timer's netlist reader refuses
+	perl -0pe 's/cpr_subcarrier\s*#\(\s*\.W\([^)]*\)\s*\)/cpr_subcarrier/g' $(GROUP_RESULTS)/1_2_yosys.v > $@
 
 $(GROUP_DIR)/floorplan.odb: $(GROUP_DIR)/synth.v flow/cpr_group/floorplan.tcl flow/cpr_group/scan.tcl $(GROUP_COMMON)
 	$(call group_stage,floorplan)

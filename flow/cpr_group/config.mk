@@ -4,7 +4,6 @@ export DESIGN_NAME = cpr_group
 export DESIGN_NICKNAME = cpr_group
 export PLATFORM = asap7
 
-# top logic only, the partition is a black box behind its views
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   cpr_pkg.sv \
   cpr_sync.sv \
@@ -33,6 +32,23 @@ export SUBCARRIER_LIB_FAST = $(firstword $(wildcard $(SUBCARRIER_VIEWS)/*FF*.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SUBCARRIER_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SUBCARRIER_LIB_SLOW)
 
+# Until the partition views are built, its RTL stands in as a black box for
+# the early checks. The delay line SRAM library only lets that RTL elaborate.
+ifeq ($(SUBCARRIER_LIB_SLOW),)
+export VERILOG_FILES += $(addprefix $(PROJECT_DIR)/rtl/, \
+  cpr_sine_table_pkg.sv \
+  cpr_sram_256x128.sv \
+  cpr_pilot_correlator.sv \
+  cpr_atan.sv \
+  cpr_delay_line.sv \
+  cpr_sincos.sv \
+  cpr_interpolator.sv \
+  cpr_derotator.sv \
+  cpr_subcarrier.sv)
+export SYNTH_BLACKBOXES = cpr_subcarrier
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+endif
+
 # synthesis at the slow corner, mapped for delay
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
@@ -47,7 +63,6 @@ export CHANNEL_MIN = 6.0
 export CHANNEL_MAX = 12.0
 export SRAM_GAP = 20.0
 export SRAM_HALO = 2.0
-export CORRIDOR_LAYERS = M2 M4 M6
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
