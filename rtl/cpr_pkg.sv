@@ -1,7 +1,7 @@
 package cpr_pkg;
 
-  // derotator coefficient width, 8 to 12
-  localparam int COEF_WIDTH = 10;
+  // derotator coefficient width, 8 to 12, set from the first synthesis
+  localparam int COEF_WIDTH = 8;
 
   // symbol formats
   localparam int SYMBOL_BITS = 16;
