@@ -8,24 +8,36 @@ module cpr_freq_track (
   input  logic [3:0]  freq_gain,
   output logic        fb_valid,
   output logic [39:0] fb_data,
-  output logic [39:0] fit_word,
+  output logic        fit_first,
   output logic [15:0] fit_theta,
-  output logic        fit_first
+  output logic [19:0] fit_tau,
+  output logic [19:0] fit_frequency
 );
 
-  logic               step_valid;
-  logic               step_first;
-  logic [15:0]        step_theta;
-  logic [19:0]        step_tau;
-  logic signed [15:0] step;
+  logic [19:0]        tau_error;
+  logic               tau_slip;
+  logic               flip;
+  logic [15:0]        theta_next;
+  logic [19:0]        tau_next;
+  logic [15:0]        raw_step;
   logic [15:0]        previous_theta;
-  logic signed [19:0] delta;
-  logic signed [20:0] error;
+  logic [19:0]        previous_tau;
+  logic               branch_valid;
+  logic               branch_first;
+  logic [15:0]        branch_theta;
+  logic [19:0]        branch_tau;
+  logic [20:0]        rounding;
+  logic [3:0]         branch_gain;
+  logic [20:0]        bias;
+  logic [15:0]        step;
+  logic [20:0]        delta;
   logic               error_valid;
   logic               error_first;
   logic [15:0]        error_theta;
   logic [19:0]        error_tau;
-  logic signed [20:0] scaled_error;
+  logic [3:0]         error_gain;
+  logic signed [20:0] error;
+  logic [19:0]        scaled_error;
   logic               scaled_valid;
   logic               scaled_first;
   logic [15:0]        scaled_theta;
@@ -34,46 +46,67 @@ module cpr_freq_track (
   logic [19:0]        frequency;
   logic [19:0]        frequency_next;
 
-  // phase step per block
-  // a first block only sets the previous theta, and its step is never used.
+  // branch of theta and tau
+  // a slip is |e| > 2^18 for the 20-bit e, that is e[19:18] = 10, or 01 with
+  // any lower bit set.
+  assign tau_error = in_tau_fine - previous_tau;
+  assign tau_slip = (tau_error[19] ^ tau_error[18]) & (tau_error[19] | (|tau_error[17:0]));
+  assign flip = tau_slip & !in_first;
+  assign theta_next = {in_theta[15] ^ flip, in_theta[14:0]};
+  assign tau_next = {in_tau_fine[19] ^ flip, in_tau_fine[18:0]};
+
+  // the half turn is added to the theta step after the subtract, which is the
+  // same modulo 2^16 and keeps it off the carry path of the subtract.
+  assign raw_step = in_theta - previous_theta;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      step_valid <= 1'b0;
+      branch_valid <= 1'b0;
     end else begin
-      step_valid <= in_valid;
+      branch_valid <= in_valid;
     end
   end
+
+  // r - nu is formed beside the branch compare, so the error stage keeps one
+  // add. This reads nu no earlier than 4 cycles after the previous block's
+  // in_valid, which holds because fitted blocks are at least 121 cycles apart.
+  // The gain is taken once here, so a copy arriving mid-update never mixes two.
+  assign rounding = (21'd1 << freq_gain) >> 1;
 
   always_ff @(posedge clk) begin
-    step_first <= in_first;
-    step_theta <= in_theta;
-    step_tau <= in_tau_fine;
-    step <= in_theta - previous_theta;
+    branch_first <= in_first;
+    branch_theta <= theta_next;
+    branch_tau <= tau_next;
+    branch_gain <= freq_gain;
+    bias <= rounding - 21'(signed'(frequency));
+    step <= {raw_step[15] ^ flip, raw_step[14:0]};
     if (in_valid) begin
-      previous_theta <= in_theta;
+      previous_theta <= theta_next;
+      previous_tau <= tau_next;
     end
   end
 
-  // loop error 16 * step - nu
-  assign delta = {step, 4'd0};
+  // loop error delta - nu + r
+  assign delta = 21'(signed'({step, 4'd0}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       error_valid <= 1'b0;
     end else begin
-      error_valid <= step_valid;
+      error_valid <= branch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    error_first <= step_first;
-    error_theta <= step_theta;
-    error_tau <= step_tau;
-    error <= 21'(delta) - 21'(signed'(frequency));
+    error_first <= branch_first;
+    error_theta <= branch_theta;
+    error_tau <= branch_tau;
+    error_gain <= branch_gain;
+    error <= delta + bias;
   end
 
   // loop gain
-  assign scaled_error = error >>> freq_gain;
+  assign scaled_error = 20'(error >>> error_gain);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,7 +120,7 @@ module cpr_freq_track (
     scaled_first <= error_first;
     scaled_theta <= error_theta;
     scaled_tau <= error_tau;
-    correction <= scaled_error[19:0];
+    correction <= scaled_error;
   end
 
   // frequency update and feedback register
@@ -109,13 +142,16 @@ module cpr_freq_track (
 
   always_ff @(posedge clk) begin
     if (scaled_valid) begin
-      fit_word <= {scaled_tau, frequency_next};
-      fit_theta <= scaled_theta;
       fit_first <= scaled_first;
+      fit_theta <= scaled_theta;
+      fit_tau <= scaled_tau;
     end
   end
 
+  // the loop state is the last nu', so it doubles as the held word
+  assign fit_frequency = frequency;
+
   // zero between words, so the bus is known from the first cycle after reset
-  assign fb_data = fb_valid ? fit_word : 40'd0;
+  assign fb_data = fb_valid ? {fit_tau, frequency} : 40'd0;
 
 endmodule

@@ -75,9 +75,10 @@ module cpr_group (
   logic [15:0]  est_theta;
   logic [15:0]  est_tau;
   logic [19:0]  tau_fine;
-  logic [39:0]  fit_word;
-  logic [15:0]  fit_theta;
   logic         fit_first;
+  logic [15:0]  fit_theta;
+  logic [19:0]  fit_tau;
+  logic [19:0]  fit_frequency;
 
   logic [15:0]  fitted_blocks;
   logic [63:0]  last_fit;
@@ -306,18 +307,19 @@ module cpr_group (
   );
 
   cpr_freq_track u_freq_track (
-    .clk         (datapath_clk),
-    .rst         (core_rst),
-    .in_valid    (est_valid),
-    .in_first    (est_first),
-    .in_theta    (est_theta),
-    .in_tau_fine (tau_fine),
-    .freq_gain   (freq_gain),
-    .fb_valid    (fb_valid),
-    .fb_data     (fb_data),
-    .fit_word    (fit_word),
-    .fit_theta   (fit_theta),
-    .fit_first   (fit_first)
+    .clk           (datapath_clk),
+    .rst           (core_rst),
+    .in_valid      (est_valid),
+    .in_first      (est_first),
+    .in_theta      (est_theta),
+    .in_tau_fine   (tau_fine),
+    .freq_gain     (freq_gain),
+    .fb_valid      (fb_valid),
+    .fb_data       (fb_data),
+    .fit_first     (fit_first),
+    .fit_theta     (fit_theta),
+    .fit_tau       (fit_tau),
+    .fit_frequency (fit_frequency)
   );
 
   // output stage
@@ -341,8 +343,9 @@ module cpr_group (
     end
   end
 
-  assign last_fit = {fit_theta, fit_word, 8'd0};
-  assign cap_word_a = {fit_theta, fit_word, marker_errors[6:0], fit_first};
+  // both words carry the tracked branch, not the broadcast theta and tau
+  assign last_fit = {fit_theta, fit_tau, fit_frequency, 8'd0};
+  assign cap_word_a = {fit_theta, fit_tau, fit_frequency, marker_errors[6:0], fit_first};
 
   // configuration and monitor
   cpr_ring_node u_ring_node (
