@@ -49,7 +49,8 @@
       "+test=markers",
       "+test=resets",
       "+test=disturb",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=branch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,19 +107,31 @@ def fit(phases):
 
 
 class FreqTracker:
+    """Follows one branch of the fit through an assignment and returns
+    (theta', tau', nu') as unsigned words."""
+
     def __init__(self):
         self.nu = 0
         self.theta_prev = 0
+        self.tau_prev = 0
 
-    def update(self, theta, first, gain):
+    def update(self, theta, tau_fine, first, gain):
         if first:
+            theta_branch, tau_branch = theta, tau_fine
             self.nu = 0
         else:
-            delta = 16 * diff16(theta, self.theta_prev)
-            self.nu = self.nu + ((delta - self.nu) >> gain)
-            assert -(1 << 19) <= self.nu < (1 << 19)
-        self.theta_prev = theta
-        return self.nu & 0xFFFFF
+            if abs(wrap(tau_fine - self.tau_prev, 20)) > 1 << 18:
+                theta_branch = (theta + (1 << 15)) & 0xFFFF
+                tau_branch = (tau_fine + (1 << 19)) & 0xFFFFF
+            else:
+                theta_branch, tau_branch = theta, tau_fine
+            delta = 16 * diff16(theta_branch, self.theta_prev)
+            rounding = 1 << (gain - 1) if gain else 0
+            step = wrap(delta - self.nu + rounding, 21) >> gain
+            self.nu = wrap(self.nu + step, 20)
+        self.theta_prev = theta_branch
+        self.tau_prev = tau_branch
+        return theta_branch, tau_branch, self.nu & 0xFFFFF
 
 
 # sine, cosine and derotation
@@ -200,8 +212,9 @@ class Beat:
 
 
 class Estimate:
-    __slots__ = ("cycle", "number", "first", "theta", "tau", "tau_fine", "nu",
-                 "phases", "powers", "fit_index", "errors", "errors_known", "fb", "phis")
+    __slots__ = ("cycle", "number", "first", "theta", "tau", "tau_fine", "theta_branch",
+                 "tau_branch", "nu", "phases", "powers", "fit_index", "errors", "errors_known",
+                 "fb", "phis")
 
 
 class Result:
@@ -299,8 +312,10 @@ class CprGroupModel:
                         assert -4096 <= si < 4096 and -4096 <= sq < 4096
                         est.phases[s][p], est.powers[s][p] = cordic(si, sq)
                 est.theta, est.tau_fine, est.tau = fit(est.phases)
-                est.nu = tracker.update(est.theta, est.first, config_at(c + FIT_DELAY_MIN).gain)
-                est.fb = (est.tau_fine << 20) | est.nu
+                gain = config_at(c + FIT_DELAY_MIN, c + FIT_DELAY_MAX).gain
+                est.theta_branch, est.tau_branch, est.nu = tracker.update(
+                    est.theta, est.tau_fine, est.first, gain)
+                est.fb = (est.tau_branch << 20) | est.nu
                 est.fit_index = len(epoch["estimates"]) & 0xFF
                 est.phis = [(est.theta + subcarrier_index(s) * est.tau) & 0xFFFF
                             for s in range(SUBCARRIERS)]
@@ -386,20 +401,23 @@ class CprGroupModel:
                     out |= pack_symbol(oi, oq) << symbol_slot(s, p, lane)
         return out
 
-    def run(self, valid, block, reset, data, config_events=(), config_settle=400):
-        """config_events: (cycle, Config); a configuration is in force for
-        markers and fits from cycle + config_settle on."""
+    def run(self, valid, block, reset, data, config_events=()):
+        """config_events: (start, end, Config). A load may land anywhere in
+        [start, end), so it is in force for markers and fits from end on, and
+        a marker or fit inside the span has no defined configuration."""
         cycles = len(valid)
         changes = sorted(config_events, key=lambda e: e[0])
         initial = Config()
 
-        def config_at(c):
+        def config_at(first, last=None):
+            last = first if last is None else last
             config = initial
-            for cycle, new in changes:
-                if c >= cycle + config_settle:
+            for start, end, new in changes:
+                if first >= end:
                     config = new
-                elif c >= cycle:
-                    raise ValueError("marker or fit at cycle %d inside a configuration load" % c)
+                elif last >= start:
+                    raise ValueError("marker or fit at cycles %d to %d inside a configuration load"
+                                     % (first, last))
             return config
 
         result = Result(cycles)
@@ -434,7 +452,7 @@ class CprGroupModel:
 
 def monitor_words(est):
     """Monitor A and B words of a fitted block, with the mask of known bits."""
-    word_a = (est.theta << 48) | (est.tau_fine << 28) | ((est.nu & 0xFFFFF) << 8) \
+    word_a = (est.theta_branch << 48) | (est.tau_branch << 28) | (est.nu << 8) \
         | ((est.errors & 0x7F) << 1) | (1 if est.first else 0)
     mask_a = (1 << 64) - 1
     if not est.errors_known:
@@ -447,4 +465,4 @@ def monitor_words(est):
 
 
 def last_fit_word(est):
-    return (est.theta << 48) | (est.tau_fine << 28) | ((est.nu & 0xFFFFF) << 8)
+    return (est.theta_branch << 48) | (est.tau_branch << 28) | (est.nu << 8)

@@ -18,6 +18,8 @@ AMPLITUDE = 60
 NOISE = 1.5
 POLARIZATION_OFFSET = (0.0, 0.004)
 FETCH_SPACING = 260
+LIVE_GUARD = 30
+LIVE_LEAD = 600
 
 # bench actions
 CONFIG = 1
@@ -29,6 +31,7 @@ FETCH_IN_RESET = 6
 REGISTERS = 7
 RELOAD = 8
 READ_DEFAULTS = 9
+CONFIG_LIVE = 10
 
 
 def coef_width_from_package():
@@ -39,23 +42,27 @@ def coef_width_from_package():
 class Channel:
     """Carrier phase theta(n) and timing phase tau(n) in turns, n in symbols."""
 
-    def __init__(self, theta, tau, freq=0.0, freq_end=None, tau_drift=0.0, span=1):
+    def __init__(self, theta, tau, freq=0.0, freq_end=None, tau_drift=0.0, tau_drift_end=None, span=1):
         self.theta = theta
         self.tau = tau
         self.freq = freq / 512
         end = freq if freq_end is None else freq_end
         self.ramp = (end - freq) / 512 / max(span * 512, 1)
         self.tau_drift = tau_drift / 512
+        end = tau_drift if tau_drift_end is None else tau_drift_end
+        self.tau_ramp = (end - tau_drift) / 512 / max(span * 512, 1)
 
     def theta_at(self, n):
         return self.theta + self.freq * n + 0.5 * self.ramp * n * n
 
     def tau_at(self, n):
-        return self.tau + self.tau_drift * n
+        return self.tau + self.tau_drift * n + 0.5 * self.tau_ramp * n * n
+
+    def phase(self, n, s, p):
+        return self.theta_at(n) + m.subcarrier_index(s) * self.tau_at(n) + POLARIZATION_OFFSET[p]
 
     def rotation(self, n, s, p):
-        phase = self.theta_at(n) + m.subcarrier_index(s) * self.tau_at(n) + POLARIZATION_OFFSET[p]
-        return cmath.exp(2j * math.pi * phase)
+        return cmath.exp(2j * math.pi * self.phase(n, s, p))
 
 
 class Scenario:
@@ -72,6 +79,8 @@ class Scenario:
         self.tx_pos = None
         self.tx_pilots = None
         self.random_pilots = False
+        self.loud = False
+        self.pending_config = None
         self.truth = {}
         self.checks = []
 
@@ -110,9 +119,18 @@ class Scenario:
 
     def configure(self, seed_x, seed_y, gain, settle=CONFIG_SETTLE):
         self.config = m.Config(seed_x, seed_y, gain)
-        self.config_events.append((self.now, self.config))
+        self.config_events.append((self.now, self.now + settle, self.config))
         self.action(CONFIG, word=config_word(self.config))
         self.idle(settle)
+
+    def configure_live(self, seed_x, seed_y, gain, aim):
+        """Loads a configuration during traffic. The bench writes the held
+        registers early and aims CONFIG_LOAD so that the core copies them
+        close to the aimed cycle, far from any marker or fitted block."""
+        config = m.Config(seed_x, seed_y, gain)
+        self.config_events.append((aim - LIVE_GUARD, aim + LIVE_GUARD, config))
+        self.pending_config = (aim, config)
+        self.action(CONFIG_LIVE, cycle=aim - LIVE_LEAD, cycle2=aim, word=config_word(config))
 
     def action(self, kind, cycle=None, cycle2=0, src=0, addr=0, word=0, mask=0, offset=0):
         self.actions.append([kind, self.now if cycle is None else cycle, cycle2, src, addr, word, mask, offset])
@@ -126,6 +144,9 @@ class Scenario:
     def _start_block(self, marker=True):
         self.tx_pos = 0
         self.tx_marker = marker
+        if self.pending_config and self.now >= self.pending_config[0]:
+            self.config = self.pending_config[1]
+            self.pending_config = None
         seeds = self.config.seeds()
         self.tx_pilots = [m.pilot_bits(seed) for seed in seeds]
 
@@ -144,6 +165,9 @@ class Scenario:
                         else:
                             bits = self.tx_pilots[p][pos // 8]
                         point = complex(*m.pilot_point(*bits))
+                    elif self.loud and pos % 4 == 2:
+                        word |= self._loud_symbol(n, s, p, pos) << m.symbol_slot(s, p, lane)
+                        continue
                     elif self.rng.randrange(32) == 0:
                         word |= self.rng.getrandbits(16) << m.symbol_slot(s, p, lane)
                         continue
@@ -160,6 +184,15 @@ class Scenario:
         self._push(valid, marker, 0, word)
         self.symbol += 4
         self.tx_pos = pos + 1
+
+    def _loud_symbol(self, n, s, p, pos):
+        # a symbol that derotates onto the negative I axis (pos 2 of 8) or the
+        # negative Q axis (pos 6), as large as the 8-bit input allows, so that
+        # the output saturates by an amount that differs from slot to slot
+        angle = 2 * math.pi * self.channel.phase(n, s, p) + (math.pi if pos % 8 == 2 else -math.pi / 2)
+        largest = 128 / max(abs(math.cos(angle)), abs(math.sin(angle)))
+        r = self.rng.uniform(0.8, 1.0) * largest * cmath.exp(1j * angle)
+        return m.pack_symbol(m.clamp8(math.floor(r.real)), m.clamp8(math.floor(r.imag)))
 
     def blocks(self, count, extra=0):
         self._start_block()
@@ -184,11 +217,34 @@ def check_estimates(scenario, result, cycles, theta_tolerance=0.01, tau_toleranc
             continue
         theta, tau = scenario.truth[start]
         theta += POLARIZATION_OFFSET[1] / 2
-        theta_error = (m.wrap(est.theta, 16) / 65536 - theta + 0.5) % 1 - 0.5
-        tau_error = m.wrap(est.tau, 16) / 65536 - tau
+        # (theta + 1/2, tau + 1/2) gives the same phases, so compare on the fit's branch
+        branch = round((m.wrap(est.tau, 16) / 65536 - tau) * 2)
+        theta_error = (m.wrap(est.theta, 16) / 65536 - theta - branch / 2 + 0.5) % 1 - 0.5
+        tau_error = m.wrap(est.tau, 16) / 65536 - tau - branch / 2
         if abs(theta_error) > theta_tolerance or abs(tau_error) > tau_tolerance:
             raise AssertionError("%s: block at %d estimated theta error %.4f tau error %.4f"
                                  % (scenario.name, start, theta_error, tau_error))
+
+
+def check_tracker(scenario, result, cycles, tolerance=0.004):
+    """tau' must follow the channel across a quarter turn, and nu must move
+    smoothly with the block-to-block change of theta."""
+    previous = None
+    for est in result.estimates:
+        start = est.cycle - 120
+        if start not in cycles:
+            continue
+        _, tau = scenario.truth[start]
+        tau_error = (m.wrap(est.tau_branch, 20) / 2 ** 20 - tau + 0.5) % 1 - 0.5
+        if abs(tau_error) > tolerance:
+            raise AssertionError("%s: block at %d tau' error %.4f" % (scenario.name, start, tau_error))
+        nu = m.wrap(est.nu, 20)
+        if est.first:
+            previous = None
+        elif previous is not None and abs(nu - previous) > 1 << 12:
+            raise AssertionError("%s: block at %d nu jumps from %d to %d" % (scenario.name, start, previous, nu))
+        else:
+            previous = nu
 
 
 def check_derotation(scenario, result, ranges):
@@ -255,7 +311,11 @@ def scenario_workload(width):
     sc.idle(170)
     sc.configure(0x2D4B, 0x1357, 4)
     sc.new_channel(0.13, 0.02, freq=-0.004, freq_end=0.012, tau_drift=0.0001, span=36)
-    sc.blocks(36)
+    sc.blocks(1)
+    sc.loud = True
+    sc.beats(3 * 128)
+    sc.loud = False
+    sc.beats(32 * 128)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
     sc.idle(FETCH_SPACING)
@@ -389,6 +449,11 @@ def scenario_markers(width):
     sc.beat(valid=0)
     sc.beats(40)
     sc.blocks(2)
+    # early markers right after pilot 120, then a first block that continues
+    sc.blocks(1, extra=121)
+    sc.blocks(0, extra=121)
+    sc.blocks(0, extra=121)
+    sc.blocks(4)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
     sc.idle(FETCH_SPACING)
@@ -450,6 +515,34 @@ def scenario_disturb(width):
     return sc
 
 
+def scenario_branch(width):
+    sc = Scenario("branch", 110, width)
+    sc.power_up()
+    sc.idle(170)
+    sc.configure(0x0B57, 0x7A21, 0)
+
+    # timing phase up through +1/4 turn and back, with the gain raised to 15
+    # and new seeds loaded between blocks 7 and 8
+    sc.new_channel(0.3, 0.238, freq=0.021, tau_drift=0.013, tau_drift_end=-0.013, span=16)
+    start = sc.now
+    sc.configure_live(0x51E3, 0x2C9D, 15, aim=start + 7 * 128 + 87)
+    sc.blocks(16)
+    sc.idle(1)
+
+    # down through -1/4 turn and back at gain 15
+    sc.new_channel(-0.2, -0.238, freq=0.019, tau_drift=-0.013, tau_drift_end=0.013, span=16)
+    sc.blocks(16)
+    sc.idle(300)
+    sc.action(FETCH, src=2, addr=1)
+    sc.idle(FETCH_SPACING)
+    for address in range(32):
+        sc.action(FETCH, src=0, addr=address)
+        sc.idle(FETCH_SPACING)
+    sc.checks.append(("estimates", None))
+    sc.checks.append(("tracker", None))
+    return sc
+
+
 def scenario_power_up(width):
     sc = Scenario("power_up", 109, width)
     sc.power_up()
@@ -466,7 +559,7 @@ def scenario_power_up(width):
 
 
 SCENARIOS = [scenario_workload, scenario_wrap, scenario_ends, scenario_ring, scenario_monitor,
-             scenario_markers, scenario_resets, scenario_disturb, scenario_power_up]
+             scenario_markers, scenario_resets, scenario_disturb, scenario_power_up, scenario_branch]
 
 
 # files
@@ -527,17 +620,20 @@ def write_aux(path, sc, result):
 
 def generate(sc, out_dir, verbose=True):
     model = m.CprGroupModel(sc.coef_width)
-    result = model.run(sc.valid, sc.block, sc.reset, sc.data, sc.config_events, CONFIG_SETTLE)
+    result = model.run(sc.valid, sc.block, sc.reset, sc.data, sc.config_events)
     resolve_actions(sc, model, result)
     ranges = []
     for kind, cycles in sc.checks:
         cycles = cycles if cycles is not None else range(len(sc.valid))
         if kind == "estimates":
             check_estimates(sc, result, cycles)
-            if len(sc.checks) == 1:
-                ranges.append(cycles)
+        elif kind == "tracker":
+            check_tracker(sc, result, cycles)
         else:
             ranges.append(cycles)
+    if not ranges:
+        ranges = [cycles for kind, cycles in sc.checks if kind == "estimates"]
+        ranges = [r if r is not None else range(len(sc.valid)) for r in ranges]
     good, total = check_derotation(sc, result, ranges)
     if total and good < 0.9 * total:
         raise AssertionError("%s: only %d of %d data symbols derotated onto QPSK points" % (sc.name, good, total))

@@ -85,11 +85,75 @@ class FitTest(unittest.TestCase):
 
     def test_tracker(self):
         tracker = m.FreqTracker()
-        self.assertEqual(tracker.update(100, True, 3), 0)
-        self.assertEqual(tracker.update(164, False, 3), 128)
-        self.assertEqual(tracker.update(228, False, 3), 128 + ((1024 - 128) >> 3))
-        self.assertEqual(tracker.update(0xFFF0, True, 3), 0)
-        self.assertEqual(tracker.update(0x0010, False, 0), 16 * 32)
+        self.assertEqual(tracker.update(100, 5000, True, 3), (100, 5000, 0))
+        self.assertEqual(tracker.update(164, 5000, False, 3)[2], (1024 + 4) >> 3)
+        self.assertEqual(tracker.update(228, 5000, False, 3)[2], 128 + ((1024 - 128 + 4) >> 3))
+        self.assertEqual(tracker.update(0xFFF0, 5000, True, 3)[2], 0)
+        self.assertEqual(tracker.update(0x0010, 5000, False, 0)[2], 16 * 32)
+
+    def test_rounding_settles_on_the_step(self):
+        # a step of 48 at gain 4 settles at 41, where the truncating loop stopped at 33
+        tracker = m.FreqTracker()
+        tracker.update(0, 0, True, 4)
+        for k in range(1, 200):
+            nu = tracker.update(3 * k & 0xFFFF, 0, False, 4)[2]
+        self.assertEqual(nu, 41)
+        tracker.update(0, 0, True, 4)
+        for k in range(1, 200):
+            nu = tracker.update(-3 * k & 0xFFFF, 0, False, 4)[2]
+        self.assertEqual(m.wrap(nu, 20), -40)
+
+    def test_slowest_gain_moves(self):
+        # delta 16 * 1250 = 20000, and (20000 + 2^14) >>> 15 = 1
+        tracker = m.FreqTracker()
+        tracker.update(0, 0, True, 15)
+        self.assertEqual(tracker.update(1250, 0, False, 15)[2], 1)
+        self.assertEqual(tracker.update(2500, 0, False, 15)[2], 2)
+        tracker.update(0, 0, True, 15)
+        self.assertEqual(tracker.update(1023, 0, False, 15)[2], 0)
+
+    def test_gain_zero_follows_the_step(self):
+        tracker = m.FreqTracker()
+        tracker.update(0, 0, True, 0)
+        self.assertEqual(m.wrap(tracker.update(-700 & 0xFFFF, 0, False, 0)[2], 20), -11200)
+        self.assertEqual(tracker.update(0, 0, False, 0)[2], 11200)
+
+    def test_error_wraps_at_21_bits(self):
+        # 524272 + 524288 + 16384 wraps to -1032208, and -1032208 >>> 15 = -32
+        tracker = m.FreqTracker()
+        tracker.update(0, 0, True, 15)
+        tracker.nu = -(1 << 19)
+        self.assertEqual(tracker.update(0x7FFF, 0, False, 15)[2], 0x7FFE0)
+
+    def test_branch_followed_through_a_quarter_turn(self):
+        # theta 0.1 with tau 0.2495, 0.2500, 0.2505: the fit flips to the other
+        # branch at 0.25, and the tracker must keep theta' and nu smooth
+        tracker = m.FreqTracker()
+        taus, nus, thetas, fitted = [], [], [], []
+        for k, tau in enumerate((0.2495, 0.2500, 0.2505, 0.2510)):
+            phases = [[turns(0.1 + m.subcarrier_index(s) * tau)] * 2 for s in range(4)]
+            theta, tau_fine, _ = m.fit(phases)
+            fitted.append(m.wrap(tau_fine, 20) / 2 ** 20)
+            theta_branch, tau_branch, nu = tracker.update(theta, tau_fine, k == 0, 3)
+            thetas.append(signed_turns(theta_branch))
+            taus.append(m.wrap(tau_branch, 20) / 2 ** 20)
+            nus.append(m.wrap(nu, 20))
+        self.assertTrue(fitted[2] < -0.249)
+        self.assertTrue(all(abs(t - 0.1) < 0.0002 for t in thetas))
+        for tau, expected in zip(taus, (0.2495, 0.2500, 0.2505, 0.2510)):
+            self.assertLess(abs(tau - expected), 0.0001)
+        self.assertTrue(all(abs(nu) < 64 for nu in nus))
+
+    def test_branch_followed_through_minus_a_quarter_turn(self):
+        tracker = m.FreqTracker()
+        for k, tau in enumerate((-0.2490, -0.2500, -0.2510, -0.2490)):
+            phases = [[turns(-0.3 + 0.002 * k + m.subcarrier_index(s) * tau)] * 2 for s in range(4)]
+            theta, tau_fine, _ = m.fit(phases)
+            theta_branch, tau_branch, nu = tracker.update(theta, tau_fine, k == 0, 0)
+            self.assertLess(abs(m.wrap(tau_branch, 20) / 2 ** 20 - tau), 0.0001)
+            self.assertLess(abs(signed_turns(theta_branch) - (-0.3 + 0.002 * k)), 0.0002)
+            if k:
+                self.assertLess(abs(m.wrap(nu, 20) - 16 * turns(0.002)), 32)
 
 
 class DerotationTest(unittest.TestCase):

@@ -29,6 +29,7 @@ module cpr_group_tb;
   localparam int ACT_REGISTERS = 7;
   localparam int ACT_RELOAD = 8;
   localparam int ACT_READ_DEFAULTS = 9;
+  localparam int ACT_CONFIG_LIVE = 10;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -191,6 +192,8 @@ module cpr_group_tb;
   int last_out_valid = -1;
   int fb_seen = 0;
   int fb_latency = -1;
+  int fb_idle_checked = 0;
+  int fb_nonzero = 0;
   real first_out_ns = 0.0;
   real last_out_ns = 0.0;
   bit stream_done = 1'b0;
@@ -259,6 +262,15 @@ module cpr_group_tb;
       end
       last_out_valid = c;
       last_out_ns = $realtime;
+    end
+    if (c >= POWER_UP_MASK) begin
+      if (fb_valid !== 1'b0 && fb_valid !== 1'b1)
+        fail($sformatf("cycle %0d fb_valid is %b", c, fb_valid));
+      if (fb_valid !== 1'b1 && fb_data !== '0) begin
+        fb_nonzero++;
+        fail($sformatf("cycle %0d fb_data %h while fb_valid is low", c, fb_data));
+      end
+      if (fb_valid === 1'b0) fb_idle_checked++;
     end
     if (fb_valid === 1'b1 && !masked) begin
       if (fb_seen >= fb_expected.size()) begin
@@ -534,6 +546,33 @@ module cpr_group_tb;
       fail($sformatf("configuration finished at cycle %0d, after the case's load window %0d", cycle, deadline));
   endtask
 
+  // CONFIG_LOAD during traffic is aimed so that its last word is sampled 2 to 16
+  // core cycles before the aimed cycle, which the case keeps clear of markers and fits
+  task automatic configure_live(input logic [63:0] word, input int aim);
+    logic [31:0] seeds;
+    logic [31:0] load;
+    int sampled;
+    seeds = {1'b0, word[30:16], 1'b0, word[14:0]};
+    ring_write(ADDR_PILOT_SEED, seeds);
+    ring_write(ADDR_FREQ_GAIN, {28'h0, word[35:32]});
+    expect_register(ADDR_PILOT_SEED, seeds, "PILOT_SEED held before CONFIG_LOAD");
+    expect_register(ADDR_FREQ_GAIN, {28'h0, word[35:32]}, "FREQ_GAIN held before CONFIG_LOAD");
+    ring_read(ADDR_CONFIG_LOAD, load);
+    if (cycle > aim - 60) fail($sformatf("CONFIG_LOAD aimed at cycle %0d could not start before cycle %0d", aim, cycle));
+    forever begin
+      @(posedge ring_clk);
+      #0.9;
+      if (real'(cycle) + 30.0 / (2.0 * core_half) >= real'(aim - 15)) break;
+    end
+    ring_write(ADDR_CONFIG_LOAD, 32'h1);
+    sampled = ring_core_cycle.exists(last_sampled) ? ring_core_cycle[last_sampled] : cycle;
+    if (sampled < aim - 16 || sampled > aim - 2)
+      fail($sformatf("CONFIG_LOAD sampled at cycle %0d, outside 2 to 16 cycles before %0d", sampled, aim));
+    expect_register(ADDR_CONFIG_LOAD, {31'h0, ~load[0]}, "CONFIG_LOAD toggle during traffic");
+    $display("CHECK configuration seeds X %h Y %h gain %0d loaded during traffic, CONFIG_LOAD sampled at cycle %0d",
+             word[14:0], word[30:16], word[35:32], sampled);
+  endtask
+
   // register accesses with the group idle
   task automatic register_checks();
     logic [15:0] reply [];
@@ -718,6 +757,7 @@ module cpr_group_tb;
           configure(expected, at + 1000);
           $display("CHECK configuration reloaded with unchanged values at cycle %0d", at);
         end
+        ACT_CONFIG_LIVE: configure_live(expected, int'(actions[k][215:184]));
         ACT_REGISTERS: register_checks();
         ACT_READ_DEFAULTS: begin
           check_defaults("ring registers");
@@ -801,6 +841,7 @@ module cpr_group_tb;
              compared, valid_beats, valid_beats, accepted_beats);
     $display("CHECK %0d fb words in order, %0d monitor fetches compared, %0d ring resets, %0d ring words out",
              fb_seen, fetch_checks, ring_resets, ring_words_seen);
+    $display("CHECK fb_data zero in %0d cycles with fb_valid low, nonzero in %0d", fb_idle_checked, fb_nonzero);
     if (collisions_same > 0)
       $display("CHECK %0d fetches at a capture address, %0d returned the new word", collisions_same, collisions_new);
     if (first_out_valid >= 0) begin
