@@ -10,3 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 source constraints/cpr_subcarrier/interface.sdc
+
+# scan and test enables
+set_input_delay {*}$outside -max $outside_max [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

@@ -46,8 +46,8 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n sc_index* pilot_seed_*}]
 set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports active]
 set_input_delay {*}$outside -min 0 [get_ports active]
 
-# scan and test
-set_input_delay {*}$outside -max $outside_max [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+# scan chains
+set_input_delay {*}$outside -max $outside_max [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max $outside_max [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
