@@ -9,28 +9,11 @@ module cpr_atan (
   output logic [7:0]  out_power
 );
 
-  localparam int ITERATIONS = 15;
+  localparam logic [3:0] LAST_ITERATION = 4'd14;
 
-  // atan(2^-i) in units of 2^-20 turn
-  function automatic logic [19:0] angle(int i);
-    case (i)
-      0: return 20'd131072;
-      1: return 20'd77376;
-      2: return 20'd40884;
-      3: return 20'd20753;
-      4: return 20'd10417;
-      5: return 20'd5213;
-      6: return 20'd2607;
-      7: return 20'd1304;
-      8: return 20'd652;
-      9: return 20'd326;
-      10: return 20'd163;
-      11: return 20'd81;
-      12: return 20'd41;
-      13: return 20'd20;
-      default: return 20'd10;
-    endcase
-  endfunction
+  // the counter rests one past the last iteration, so the increment from 14
+  // parks it without a separate busy flag
+  localparam logic [3:0] IDLE = 4'd15;
 
   // the output rounding (+8) and the 45 degree pilot offset (-8192 << 4) are
   // added to the starting angle instead of after the last iteration, which is
@@ -38,54 +21,87 @@ module cpr_atan (
   localparam logic [19:0] START_ANGLE = 20'd8 - 20'd131072;
   localparam logic [19:0] HALF_TURN = 20'h80000;
 
+  logic [3:0]         iteration;
   logic signed [19:0] start_x;
   logic signed [19:0] start_y;
-  logic signed [19:0] x [ITERATIONS + 1];
-  logic signed [19:0] y [ITERATIONS + 1];
-  logic [19:0]        z [ITERATIONS + 1];
-  logic [ITERATIONS:0] valid;
+  logic signed [19:0] x;
+  logic signed [19:0] y;
+  logic [19:0]        z;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] y_shifted;
+  logic [19:0]        angle;
+  logic               y_negative;
+  logic               y_positive;
+  logic signed [19:0] x_next;
+  logic signed [19:0] y_next;
+  logic [19:0]        z_next;
 
   assign start_x = {{3{in_i[12]}}, in_i, 4'b0000};
   assign start_y = {{3{in_q[12]}}, in_q, 4'b0000};
 
-  always_ff @(posedge clk) begin
+  // atan(2^-i) in units of 2^-20 turn, the last entry for the idle count. It is
+  // kept as an array because Yosys turns a constant case into a ROM with 18
+  // output flip-flops of its own.
+  localparam logic [19:0] ANGLES [16] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213,
+    20'd2607, 20'd1304, 20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20,
+    20'd10, 20'd0
+  };
 
-    // quadrant, loaded once a block so that the iterations hold still between blocks
+  assign angle = ANGLES[iteration];
+
+  // shared iteration stage
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
+
+  // each subtraction is an inverted operand plus a carry in, so every value
+  // has a single adder
+  assign y_negative = y[19];
+  assign y_positive = ~y[19];
+  assign x_next = x + (y_shifted ^ {20{y_negative}}) + {19'd0, y_negative};
+  assign y_next = y + (x_shifted ^ {20{y_positive}}) + {19'd0, y_positive};
+  assign z_next = z + (angle ^ {20{y_negative}}) + {19'd0, y_negative};
+
+  // a vector that arrives during a run restarts the count, and the older one
+  // is lost unless it is already in its last iteration
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iteration <= IDLE;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= iteration == LAST_ITERATION;
+      if (in_valid)
+        iteration <= 4'd0;
+      else if (iteration != IDLE)
+        iteration <= iteration + 4'd1;
+    end
+  end
+
+  // quadrant and iterations
+  always_ff @(posedge clk) begin
     if (in_valid) begin
       if (start_x < 0) begin
-        x[0] <= -start_x;
-        y[0] <= -start_y;
-        z[0] <= START_ANGLE + HALF_TURN;
+        x <= -start_x;
+        y <= -start_y;
+        z <= START_ANGLE + HALF_TURN;
       end else begin
-        x[0] <= start_x;
-        y[0] <= start_y;
-        z[0] <= START_ANGLE;
+        x <= start_x;
+        y <= start_y;
+        z <= START_ANGLE;
       end
-    end
-
-    // iterations
-    for (int i = 0; i < ITERATIONS; i++) begin
-      if (y[i] >= 0) begin
-        x[i + 1] <= x[i] + (y[i] >>> i);
-        y[i + 1] <= y[i] - (x[i] >>> i);
-        z[i + 1] <= z[i] + angle(i);
-      end else begin
-        x[i + 1] <= x[i] - (y[i] >>> i);
-        y[i + 1] <= y[i] + (x[i] >>> i);
-        z[i + 1] <= z[i] - angle(i);
-      end
+    end else if (iteration != IDLE) begin
+      x <= x_next;
+      y <= y_next;
+      z <= z_next;
     end
   end
 
+  // result, held until the next one
   always_ff @(posedge clk) begin
-    if (rst)
-      valid <= '0;
-    else
-      valid <= {valid[ITERATIONS-1:0], in_valid};
+    if (iteration == LAST_ITERATION) begin
+      out_phase <= z_next[19:4];
+      out_power <= x_next[16:9];
+    end
   end
-
-  assign out_valid = valid[ITERATIONS];
-  assign out_phase = z[ITERATIONS][19:4];
-  assign out_power = x[ITERATIONS][16:9];
 
 endmodule
