@@ -159,9 +159,11 @@ position 120 is accepted. A block cut shorter has no estimate.
 Arctangent
 ----------
 
-Each polarization has a CORDIC in vectoring mode with 16 pipeline stages, a
-quadrant stage and 15 iterations. All values are two's complement, and ``>>>``
-is an arithmetic shift that rounds toward minus infinity.
+Each polarization has a CORDIC in vectoring mode that takes 16 cycles, a
+quadrant step and 15 iterations on one reused iteration stage. A single stage
+is enough because the pilot sums of successive blocks arrive at least 121
+cycles apart. All values are two's complement, and ``>>>`` is an arithmetic
+shift that rounds toward minus infinity.
 
 1. x = 16·sumI, y = 16·sumQ, z = 0, all 20 bits. If x < 0, then x = −x,
    y = −y and z = 2^19.
