@@ -39,16 +39,17 @@ module cpr_atan (
   assign start_x = {{3{in_i[12]}}, in_i, 4'b0000};
   assign start_y = {{3{in_q[12]}}, in_q, 4'b0000};
 
-  // atan(2^-i) in units of 2^-20 turn, the last entry for the idle count. It is
-  // kept as an array because Yosys turns a constant case into a ROM with 18
-  // output flip-flops of its own.
-  localparam logic [19:0] ANGLES [16] = '{
-    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213,
-    20'd2607, 20'd1304, 20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20,
-    20'd10, 20'd0
+  // atan(2^-i) in units of 2^-20 turn, entry 0 last and the idle count's zero
+  // first. It is kept as a flat vector because Yosys turns a constant case into
+  // a ROM with 18 output flip-flops of its own, and Icarus takes no array
+  // parameter.
+  localparam logic [319:0] ANGLES = {
+    20'd0, 20'd10, 20'd20, 20'd41, 20'd81, 20'd163,
+    20'd326, 20'd652, 20'd1304, 20'd2607, 20'd5213, 20'd10417,
+    20'd20753, 20'd40884, 20'd77376, 20'd131072
   };
 
-  assign angle = ANGLES[iteration];
+  assign angle = ANGLES[20 * iteration +: 20];
 
   // shared iteration stage
   assign x_shifted = x >>> iteration;

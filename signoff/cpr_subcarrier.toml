@@ -31,6 +31,11 @@ output_pct = [0, 65]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the partition is tested where it stands, so the top's monitor SRAMs are in its bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
