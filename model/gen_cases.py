@@ -454,6 +454,10 @@ def scenario_markers(width):
     sc.blocks(0, extra=121)
     sc.blocks(0, extra=121)
     sc.blocks(4)
+    # first blocks cut before the centroid and before pilot 120 have no estimate
+    sc.blocks(0, extra=10)
+    sc.blocks(0, extra=70)
+    sc.blocks(2)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=0)
     sc.idle(FETCH_SPACING)
