@@ -199,7 +199,7 @@ phase, and the latency sums.
      - serious
      - The tracker follows one branch through the assignment (τ', θ') and
        differentiates θ' (specification, Frequency tracker).
-     - ``test=workload`` with a timing-phase ramp through ±0.25 turn
+     - ``test=branch``, a timing-phase ramp through ±0.25 turn
    * - LR-2
      - At τ = 0.24 turn a 9 degree error on one phase makes the unwrap slip
        a turn, and the stated range read as 2τ < ¼.
@@ -219,7 +219,7 @@ phase, and the latency sums.
        Δ = +20000 ν never moved.
      - minor
      - The update adds 2^(g−1) before the shift.
-     - model unit checks, bench runs with g = 0 and 15
+     - model unit checks, ``test=branch`` with g = 0 and 15
    * - LR-5
      - The monitor address was named as the block number, which differs from
        the fitted block count after a cut block.
