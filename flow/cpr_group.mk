@@ -1,8 +1,9 @@
 GROUP_DIR := $(BUILD)/cpr_group
 GROUP_ORFS := $(CURDIR)/$(GROUP_DIR)/orfs
 GROUP_RESULTS := $(GROUP_ORFS)/results/asap7/cpr_group/base
-SUBCARRIER_VIEWS ?= $(CURDIR)/$(BUILD)/cpr_subcarrier/views
+SUBCARRIER_VIEWS ?= $(BUILD)/cpr_subcarrier/views
 export SUBCARRIER_VIEWS
+GROUP_VIEWS := $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(foreach corner,SS TT FF,$(SUBCARRIER_VIEWS)/cpr_subcarrier_$(corner).lib)
 
 # yosys would map every flop to DFFHQx4, which has no scan twin, and the
 # platform file overwrites DONT_USE_CELLS, so the full list goes on the command line
@@ -11,6 +12,7 @@ GROUP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 GROUP_ORFS_MAKE := $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/cpr_group/config.mk \
   WORK_HOME=$(GROUP_ORFS) \
+  SUBCARRIER_VIEWS=$(abspath $(SUBCARRIER_VIEWS)) \
   DONT_USE_CELLS="$(GROUP_DONT_USE)" \
   NUM_CORES=$(THREADS)
 
@@ -24,7 +26,7 @@ define group_stage
 	  || (tail -n 40 $(GROUP_DIR)/$(1).log; exit 1)
 endef
 
-.PHONY: cpr_group-synth cpr_group-floorplan cpr_group-place cpr_group-groute cpr_group-pictures check-floorplan
+.PHONY: cpr_group-synth cpr_group-floorplan cpr_group-place cpr_group-groute cpr_group-pictures cpr_group-report check-floorplan
 
 cpr_group-synth: $(GROUP_DIR)/synth.v
 cpr_group-floorplan: $(GROUP_DIR)/pdn.odb
@@ -32,14 +34,12 @@ cpr_group-place: $(GROUP_DIR)/placed.odb
 cpr_group-groute: $(GROUP_DIR)/groute.odb
 cpr_group-pictures: runs/cpr_group_placed.png
 
-$(GROUP_DIR)/synth.v: $(GROUP_RTL) flow/cpr_group/config.mk $(wildcard $(SUBCARRIER_VIEWS)/*)
+$(GROUP_DIR)/synth.v: $(GROUP_RTL) flow/cpr_group/config.mk $(GROUP_VIEWS)
 	mkdir -p $(GROUP_DIR)
 	$(GROUP_ORFS_MAKE) $(GROUP_RESULTS)/1_2_yosys.v
-	# a partition that stands in as RTL keeps its localparam on the instance,
-	# which the timer's netlist reader refuses
-	perl -0pe 's/cpr_subcarrier\s*#\(\s*\.W\([^)]*\)\s*\)/cpr_subcarrier/g' $(GROUP_RESULTS)/1_2_yosys.v > $@
+	cp $(GROUP_RESULTS)/1_2_yosys.v $@
 
-$(GROUP_DIR)/floorplan.odb: $(GROUP_DIR)/synth.v flow/cpr_group/floorplan.tcl flow/cpr_group/scan.tcl $(GROUP_COMMON)
+$(GROUP_DIR)/floorplan.odb: $(GROUP_DIR)/synth.v $(GROUP_VIEWS) flow/cpr_group/floorplan.tcl flow/cpr_group/scan.tcl $(GROUP_COMMON)
 	$(call group_stage,floorplan)
 
 $(GROUP_DIR)/pdn.odb: $(GROUP_DIR)/floorplan.odb flow/cpr_group/pdn.tcl
@@ -53,6 +53,13 @@ $(GROUP_DIR)/groute.odb: $(GROUP_DIR)/placed.odb flow/cpr_group/groute.tcl
 
 runs/cpr_group_placed.png: $(GROUP_DIR)/groute.odb flow/cpr_group/pictures.tcl flow/cpr_group/picture.tcl
 	$(call group_stage,pictures)
+
+# timing of the placed top in each sign-off mode
+cpr_group-report: $(GROUP_DIR)/placed.odb flow/cpr_group/report.tcl
+	for mode in func shift; do \
+	  MODE=$$mode openroad -no_init -no_splash -threads $(THREADS) -exit flow/cpr_group/report.tcl > $(GROUP_DIR)/report_$$mode.log 2>&1 || exit 1; \
+	  grep -E '^(worst|tns|cells|utilization)' $(GROUP_DIR)/report_$$mode.log | sed "s/^/$$mode: /"; \
+	done
 
 signoff/cpr_group.power.toml: $(GROUP_DIR)/pdn.odb flow/cpr_group/power_sources.tcl
 	$(call group_stage,power_sources)

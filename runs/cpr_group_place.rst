@@ -40,7 +40,7 @@ Results
    * - Hold at FF, before the clock tree
      - func -10.7 ps, shift +1.2 ps
    * - Global route
-     - no overflow after 5 extra iterations, 14.3% of all tracks used
+     - no overflow after 6 extra iterations, 14.3% of all tracks used
    * - Scan
      - 17 chains, 137 or 138 top flops on each core chain, 164 ring flops on chain 16
 
@@ -56,6 +56,31 @@ real views bring, and the detailed router, may still overflow it.
    M4        638159   128661      20.16%        0 /  0 /  0
    M6        414038    65571      15.84%        0 /  0 /  0
    M7        403173     1516       0.38%        0 /  0 /  0
+
+The corridor is full on its horizontal layers. In a gcell 6 um under
+``u_sram_b`` the router uses 11 of 14 M2 tracks, 12 of 12 on M4 and 9 of 9 on
+M6, while M6 over the SRAMs still has a third of its tracks free. A spine of
+58 um in place of 56 did not relieve it, because the router again filled the
+shortest path first, so the spine stays at 56 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Die
+     - func WNS
+     - Overflow
+     - Worst gcell
+   * - 56 um
+     - 355.3 x 177.7 um
+     - +9.2 ps
+     - 0
+     - 100%
+   * - 58 um
+     - 358.6 x 179.3 um
+     - +5.4 ps
+     - 0
+     - 100%
 
 Worst paths
 -----------

@@ -25,29 +25,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 
 # partition views and monitor SRAMs
 SUBCARRIER_VIEWS ?= $(PROJECT_DIR)/build/cpr_subcarrier/views
-export SUBCARRIER_LEF = $(firstword $(wildcard $(SUBCARRIER_VIEWS)/*.lef))
-export SUBCARRIER_LIB_SLOW = $(firstword $(wildcard $(SUBCARRIER_VIEWS)/*SS*.lib))
-export SUBCARRIER_LIB_TYPICAL = $(firstword $(wildcard $(SUBCARRIER_VIEWS)/*TT*.lib))
-export SUBCARRIER_LIB_FAST = $(firstword $(wildcard $(SUBCARRIER_VIEWS)/*FF*.lib))
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SUBCARRIER_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SUBCARRIER_LIB_SLOW)
-
-# Until the partition views are built, its RTL stands in as a black box for
-# the early checks. The delay line SRAM library only lets that RTL elaborate.
-ifeq ($(SUBCARRIER_LIB_SLOW),)
-export VERILOG_FILES += $(addprefix $(PROJECT_DIR)/rtl/, \
-  cpr_sine_table_pkg.sv \
-  cpr_sram_256x128.sv \
-  cpr_pilot_correlator.sv \
-  cpr_atan.sv \
-  cpr_delay_line.sv \
-  cpr_sincos.sv \
-  cpr_interpolator.sv \
-  cpr_derotator.sv \
-  cpr_subcarrier.sv)
-export SYNTH_BLACKBOXES = cpr_subcarrier
-export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-endif
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib
 
 # synthesis at the slow corner, mapped for delay
 export SYNTH_HDL_FRONTEND = slang

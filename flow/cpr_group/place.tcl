@@ -4,8 +4,9 @@ load_stage pdn
 set_routing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# the spine is mostly routing, so cells are packed close to their pins
 global_placement -density [flow_setting PLACE_DENSITY] -pad_left 1 -pad_right 1 -timing_driven
+
+# the symbol banks held beside their pins go back to the legalizer
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED

@@ -30,7 +30,7 @@ proc read_views {} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform_dir/lef/fakeram_256x64.lef
-  read_lef [lindex [glob $views_dir/*.lef] 0]
+  read_lef $views_dir/cpr_subcarrier.lef
 }
 
 proc read_timing {} {
@@ -41,7 +41,7 @@ proc read_timing {} {
       read_liberty -corner $corner $file
     }
     read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-    read_liberty -corner $corner [lindex [glob $views_dir/*${kit_corner}*.lib] 0]
+    read_liberty -corner $corner $views_dir/cpr_subcarrier_$kit_corner.lib
   }
 }
 
