@@ -27,11 +27,15 @@ CPR_SUBCARRIER_OPENROAD = \
 
 CPR_SUBCARRIER_SDC := constraints/cpr_subcarrier/flow.sdc
 
+# synthesis reads only the clock period from the SDC, as ABC's delay target
+CPR_SUBCARRIER_PERIOD = $(shell sed -nE 's/.*-period +([0-9.]+).*/\1/p' $(CPR_SUBCARRIER_SDC) | head -1)
+
 define cpr_subcarrier_stage
 	@mkdir -p $(CPR_SUBCARRIER_DIR)/logs
 	IN=$< OUT=$@ SDC=$(CPR_SUBCARRIER_SDC) $(CPR_SUBCARRIER_OPENROAD) \
 		-log $(CPR_SUBCARRIER_DIR)/logs/$(basename $(@F)).log flow/scripts/$(1)
 endef
+
 CPR_SUBCARRIER_CONSTRAINTS := $(wildcard constraints/cpr_subcarrier/*.sdc)
 CPR_SUBCARRIER_STAMP = sh flow/scripts/stamp.sh
 
@@ -44,8 +48,8 @@ cpr_subcarrier-place: $(CPR_SUBCARRIER_DIR)/placed.odb
 
 # synthesis
 $(CPR_SUBCARRIER_DIR)/stamps/synth: FORCE
-	@$(CPR_SUBCARRIER_STAMP) $@ "$(CPR_SUBCARRIER_DONT_USE)" \
-		$(addprefix rtl/,$(CPR_SUBCARRIER_RTL)) flow/cpr_subcarrier/config.mk flow/cpr_subcarrier/rtl.mk $(CPR_SUBCARRIER_SDC)
+	@$(CPR_SUBCARRIER_STAMP) $@ "$(CPR_SUBCARRIER_DONT_USE) $(CPR_SUBCARRIER_PERIOD)" \
+		$(addprefix rtl/,$(CPR_SUBCARRIER_RTL)) flow/cpr_subcarrier/config.mk flow/cpr_subcarrier/rtl.mk
 
 $(CPR_SUBCARRIER_DIR)/1_synth.v: $(CPR_SUBCARRIER_DIR)/stamps/synth
 	rm -rf $(CPR_SUBCARRIER_ORFS_WORK)
@@ -104,7 +108,7 @@ $(CPR_SUBCARRIER_DIR)/placed.odb: $(CPR_SUBCARRIER_DIR)/3_2_scan_stitch.odb $(CP
 	$(call cpr_subcarrier_stage,place_repair.tcl)
 
 # timing and size after placement, one session a mode
-cpr_subcarrier-reports: $(foreach mode,flow func shift,$(CPR_SUBCARRIER_DIR)/reports/place_$(mode)_summary.txt)
+cpr_subcarrier-reports: $(foreach mode,flow func shift,$(CPR_SUBCARRIER_DIR)/reports/place_$(mode)_summary.txt) $(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt
 
 $(CPR_SUBCARRIER_DIR)/reports/place_%_summary.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/report_place.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=place MODE=$* $(CPR_SUBCARRIER_OPENROAD) \
@@ -130,3 +134,8 @@ cpr_subcarrier-early: $(CPR_SUBCARRIER_DIR)/placed.odb
 runs/cpr_subcarrier_placed.png: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/cpr_subcarrier_picture.tcl
 	IN=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
 		-log $(CPR_SUBCARRIER_DIR)/logs/picture.log flow/scripts/cpr_subcarrier_picture.tcl
+
+# global route of the placed partition as a congestion estimate
+$(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/route_estimate.tcl
+	IN=$< SDC=$(CPR_SUBCARRIER_SDC) $(CPR_SUBCARRIER_OPENROAD) \
+		-log $(CPR_SUBCARRIER_DIR)/logs/route_estimate.log flow/scripts/route_estimate.tcl

@@ -14,3 +14,7 @@ source constraints/cpr_subcarrier/interface.sdc
 # are built for slew rather than speed
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# repair splits high-fanout nets into trees only under a fanout limit, and
+# otherwise strings slew buffers into chains (32 deep on scan_en)
+set_max_fanout 20 [current_design]

@@ -16,5 +16,5 @@ gui::show {
     }
     gui::clear_selections
     gui::fit
-    save_image -resolution 0.1 $::env(PICTURE)
+    save_image -resolution 0.15 $::env(PICTURE)
 } false
