@@ -36,6 +36,9 @@ module cpr_subcarrier
   logic [127:0]     input_data;
   logic             input_valid;
   logic             input_block;
+  logic [14:0]      seed_x;
+  logic [14:0]      seed_y;
+  logic [1:0]       subcarrier;
 
   logic             sum_valid;
   logic             sum_first;
@@ -91,6 +94,15 @@ module cpr_subcarrier
     input_data <= sym_in_data;
   end
 
+  // configuration register
+  // seeds and index are static between loads, so a register here takes their
+  // long fan-out cones off the port budget
+  always_ff @(posedge clk) begin
+    seed_x <= pilot_seed_x;
+    seed_y <= pilot_seed_y;
+    subcarrier <= sc_index;
+  end
+
   // block estimate
   cpr_pilot_correlator u_correlator (
     .clk       (clk),
@@ -98,8 +110,8 @@ module cpr_subcarrier
     .in_valid  (input_valid),
     .in_block  (input_block),
     .in_data   (input_data),
-    .seed_x    (pilot_seed_x),
-    .seed_y    (pilot_seed_y),
+    .seed_x    (seed_x),
+    .seed_y    (seed_y),
     .sum_valid (sum_valid),
     .sum_first (sum_first),
     .sum_x_i   (sum_x_i),
@@ -162,7 +174,7 @@ module cpr_subcarrier
   cpr_interpolator u_interpolator (
     .clk                (clk),
     .rst                (rst),
-    .sc_index           (sc_index),
+    .sc_index           (subcarrier),
     .in_valid           (input_valid),
     .in_block           (input_block),
     .in_block_estimated (sum_valid),
