@@ -1,14 +1,12 @@
-cpr_group placement on a provisional partition abstract
-======================================================
+cpr_group placement on the partition's placed views
+===================================================
 
 The top was taken from synthesis through floorplan, power grid, scan swap and
 stitching, global placement, placement repair and global route. The partition
-views were not built yet, so the partition is represented by an abstract LEF
-written with ``write_abstract_lef`` from the partition's placed database
-(81.9 x 119.1 um, pins as placed there) and a Liberty model of its port
-budgets (35% of the period inside the partition, 70% on ``active``). Every
-timing figure below rests on that model and on ideal clocks, so the figures
-are estimates.
+views were not handed over yet, so they were written from the partition's
+placed database with its own ``write_views.tcl``, one session a corner, into
+a folder of the top's build. They carry ideal clocks, so every timing figure
+below is an estimate, and the partition's clock insertion delay is not in it.
 
 .. figure:: cpr_group_placed.png
 
@@ -26,81 +24,86 @@ Results
    * - Figure
      - Value
    * - Outline
-     - 355.32 x 177.66 um, spine 56.4 um, channels 8.6 um
+     - 390.96 x 195.48 um, spine 58.3 um, channels 6.3 um
    * - Synthesized top cells
      - 11,064 (2,370 flops, 3 clock gates, 8,090 logic, 601 buffers and ties)
    * - Placed top cells
-     - 13,504, with 2,158 taps and endcaps
+     - 13,497, with 2,430 taps and endcaps
    * - Utilization
-     - 68.3% of the core (cells, taps and macros)
+     - 70.9% of the core (cells, taps and macros)
    * - func setup at SS
-     - WNS +9.2 ps, TNS 0
+     - WNS +28.7 ps, TNS 0
    * - shift setup at SS
-     - WNS +600 ps, TNS 0
+     - WNS +543.5 ps, TNS 0
    * - Hold at FF, before the clock tree
-     - func -10.7 ps, shift +1.2 ps
+     - func -8.8 ps, shift +12.1 ps
    * - Global route
-     - no overflow after 6 extra iterations, 14.3% of all tracks used
+     - no overflow after 3 extra iterations, 13.6% of all tracks used
    * - Scan
      - 17 chains, 137 or 138 top flops on each core chain, 164 ring flops on chain 16
 
+The partition came out at 92.6 x 135 um, so four of them with 6 um channels
+need a die 391 um wide, and the 2:1 outline then gives a spine of 58.3 um in
+place of 56.
+
 The worst gcell outside the macros is full, in the corridor under the two
 monitor SRAMs (``cpr_group_congestion.png``). That corridor is where DR-11
-expected the pressure, and it has no margin left. The partition pins that the
-real views bring, and the detailed router, may still overflow it.
+expected the pressure, and it has no margin left. In a gcell 6 um under
+``u_sram_b`` the router used 11 of 14 M2 tracks, 12 of 12 on M4 and 9 of 9 on
+M6, while M6 over the SRAMs still had a third of its tracks free. A trial that
+made the spine 2 um taller on an earlier outline left the corridor just as
+full, because the router fills the shortest path first.
 
 .. code-block:: none
 
    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
-   M2        679522   193663      28.50%        0 /  0 /  0
-   M4        638159   128661      20.16%        0 /  0 /  0
-   M6        414038    65571      15.84%        0 /  0 /  0
-   M7        403173     1516       0.38%        0 /  0 /  0
-
-The corridor is full on its horizontal layers. In a gcell 6 um under
-``u_sram_b`` the router uses 11 of 14 M2 tracks, 12 of 12 on M4 and 9 of 9 on
-M6, while M6 over the SRAMs still has a third of its tracks free. A spine of
-58 um in place of 56 did not relieve it, because the router again filled the
-shortest path first, so the spine stays at 56 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spine
-     - Die
-     - func WNS
-     - Overflow
-     - Worst gcell
-   * - 56 um
-     - 355.3 x 177.7 um
-     - +9.2 ps
-     - 0
-     - 100%
-   * - 58 um
-     - 358.6 x 179.3 um
-     - +5.4 ps
-     - 0
-     - 100%
+   M2        739972   207779      28.08%        0 /  0 /  0
+   M4        698392   130997      18.76%        0 /  0 /  0
+   M6        448711    80437      17.93%        0 /  0 /  0
+   M7        439941      580       0.13%        0 /  0 /  0
 
 Worst paths
 -----------
 
-Two families set the func slack. Both start or end at a partition port, so
-both depend on the partition model.
+.. list-table::
+   :header-rows: 1
 
-``u_input_stage.active[0]`` drives ``active`` of all four partitions (+9.2 ps
-to ``u_subcarrier3``). Synthesis merged the four equal ``active`` registers
-into one, which is placed at the spine centre as the plan asks. The path has
-three stages (flop, inverter, buffer) and 230 ps of arrival against 239 ps
-allowed, before the clock tree makes the partition clock late by its
-insertion delay (DR-13).
+   * - Start
+     - End
+     - Levels
+     - Slack (ps)
+   * - ``u_core_config.seed_x[14]``
+     - ``u_subcarrier0/pilot_seed_x``
+     - 3
+     - +28.7
+   * - ``u_freq_track.fb_valid``
+     - ``fb_data[3]``
+     - 3
+     - +28.8
+   * - ``u_input_stage.block_q``
+     - ``u_input_stage.assignments[15]``
+     - 15
+     - +34.7
+   * - ``u_unwrap.unwrapped[1][3]``
+     - ``u_fit.theta_lower[17]``
+     - 18
+     - +43.4
 
-``u_subcarrier0/blk_valid`` to ``collect_phase[99]`` (+19.1 ps) runs through
-the AND of the four ``blk_valid`` outputs, which enables about 130 collection
-flops. The partition output takes 326 ps, and the enable tree adds 492 ps in
-six levels, most of it fanout. Capturing ``blk_phase`` every cycle and
-qualifying only the valid bit, or registering the AND first, would remove
-this path from the top's budget.
+The seed path is short at the top. The partition view asks for 510 ps of
+setup on ``pilot_seed_x``, so the seed reaches deep logic inside the
+partition without a register. The seeds are held between configuration
+loads, so a register at the partition input would cost nothing but a cycle of
+load latency. ``fb_data`` is zeroed while ``fb_valid`` is low, so the
+``fb_valid`` register drives about 40 gates and then the north pins. The assignment
+counter is a 16-bit increment behind the acceptance logic, mapped as a ripple
+of OR gates. The fit path is the adder tree of the first fit stage. No top
+path has more than 20 levels.
+
+On the earlier budget model of the partition, the worst path was
+``u_input_stage.active[0]`` to ``active`` of ``u_subcarrier3`` (+9.2 ps, three
+stages). Synthesis merged the four equal ``active`` registers into one, which
+stands at the spine centre as the plan asks. DR-13 will apply to it once the
+clock tree makes the partition's gate late by its insertion delay.
 
 Cause and fix
 -------------
@@ -135,7 +138,7 @@ their location.
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Run (plan's 90 x 132 um partition)
      - Input bank median x
      - Output bank median x
      - func WNS
@@ -151,16 +154,11 @@ their location.
      - +0.8 ps
      - 0
 
-Both rows are on the plan's 90 x 132 um partition outline. The results table
-is on the partition's own outline, which made the die 26 um narrower and the
-corridor fuller.
-
 Not checked
 -----------
 
-Hold repair, the clock tree and routing are not run yet. The partition
-Liberty is a budget model, not the partition's timing views, so paths into
-and out of the partitions are not yet the real ones. The early sign-off run
-and the floorplan check pass on this database. OpenROAD's ``save_image``
-failed without a display, so the pictures are drawn from the database by
-``flow/cpr_group/picture.tcl``.
+Hold repair, the clock tree and routing are not run yet, and the partition
+views are from its placed database with ideal clocks. The early sign-off run
+gives SIGNOFF PARTIAL with nothing failing, and the floorplan check passes on
+this database. OpenROAD's ``save_image`` failed without a display, so the
+pictures are drawn from the database by ``flow/cpr_group/picture.tcl``.

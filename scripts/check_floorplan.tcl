@@ -443,7 +443,8 @@ proc check_top {db config} {
   }
   result $level "partitions" $ok "[llength $partitions] in R0 from west to east, channels$detail um (limit $channel_max)"
   set spine [expr {$cy1 - $spine_bottom}]
-  result $level "spine" [expr {abs($spine - [setting $config SPINE_HEIGHT]) < 2.0}] [format "%.2f um, target %s" $spine [setting $config SPINE_HEIGHT]]
+  result $level "spine" [expr {$spine >= [setting $config SPINE_HEIGHT] && $spine <= [setting $config SPINE_HEIGHT] + 4.0}] \
+    [format "%.2f um, at least %s" $spine [setting $config SPINE_HEIGHT]]
 
   # monitor SRAMs against the north edge with the corridor under them
   set srams [instances_of $block fakeram_256x64]

@@ -37,6 +37,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 
 # floorplan, read by the stage scripts and the floorplan check
+# The spine height is a minimum. It grows where four partitions and their
+# channels need a wider die than twice the height.
 export SPINE_HEIGHT = 56.0
 export CHANNEL_MIN = 6.0
 export CHANNEL_MAX = 12.0
