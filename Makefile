@@ -7,8 +7,9 @@ export THREADS
 
 all: cpr_subcarrier-place cpr_group-place
 
--include flow/cpr_subcarrier.mk
--include flow/cpr_group.mk
+include flow/cpr_subcarrier.mk
+include flow/cpr_group.mk
+-include flow/checks.mk
 
 vectors:
 	python3 model/gen_cases.py

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is setup at SS and
+hold at FF, in ps, in the func mode unless noted. Placement figures use ideal
+clocks, and every figure rests on the SRAMs' typical-only views, so all are
+estimates until sign-off. Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - P1
+     - 9118c47
+     - cpr_subcarrier
+     - placement repair
+     - −254.8
+     - −9,942
+     - −9.1
+     - 0
+     - not routed
+     - 3,862.8
+     - ``cpr_subcarrier_place.rst``
+   * - T1
+     - ac22e19
+     - cpr_group
+     - global route
+     - +9.2
+     - 0
+     - −10.7
+     - 0
+     - not routed
+     - not recorded
+     - ``cpr_group_place.rst``
+   * - T2
+     - b747150
+     - cpr_group
+     - global route
+     - +28.7
+     - 0
+     - −8.8
+     - 0
+     - not routed
+     - not recorded
+     - ``cpr_group_place.rst``
+
+P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
+``sc_index`` ports into deep logic, which the next commit registers at the
+partition boundary. T1 used a partition abstract and a budget model of its
+ports. T2 used views written from the P1 placement.
