@@ -153,6 +153,54 @@ instead.
      - -262.3 ps
      - -254.8 ps
 
+Boundary registers
+------------------
+
+The rerun takes the RTL that registers ``pilot_seed_x``, ``pilot_seed_y``
+and ``sc_index`` at the partition boundary (32 flops). Nothing else changed.
+Both failing families are gone, and the worst path is now register to
+register inside the derotator.
+
+.. code-block:: none
+
+   Startpoint: u_delay_line/out_data[50]$_DFF_P_
+   Endpoint: u_derotator/g_lane[3].g_polarization[0].q_sin_low[10]$_DFF_P_
+                                 91.7   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ports unregistered
+     - Ports registered
+   * - Synthesized cells and flops
+     - 29,570 and 2,958
+     - 29,634 and 2,990
+   * - Placed cells, cell area
+     - 29,514, 3,862.8 um2
+     - 29,331, 3,851.9 um2
+   * - Global placement WNS at SS
+     - -262.3 ps
+     - +120.0 ps
+   * - func setup at SS
+     - WNS -254.8 ps, TNS -9,942 ps
+     - WNS +91.7 ps, TNS 0
+   * - shift setup at SS
+     - WNS +3,383 ps
+     - WNS +3,364 ps
+   * - Hold at FF, before the clock tree
+     - func -9.1 ps
+     - func -9.6 ps
+   * - Global route estimate, setup at SS
+     - WNS -264.9 ps
+     - WNS +75.6 ps
+   * - Threshold mix
+     - 28.0% SLVT
+     - 25.2% SLVT
+
+The views in ``build/cpr_subcarrier/views`` were written again from this
+placement.
+
 Not checked
 -----------
 

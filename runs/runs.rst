@@ -31,6 +31,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not routed
      - 3,862.8
      - ``cpr_subcarrier_place.rst``
+   * - P2
+     - 1986fa5
+     - cpr_subcarrier
+     - placement repair
+     - +91.7
+     - 0
+     - −9.6
+     - 0
+     - not routed
+     - 3,851.9
+     - ``cpr_subcarrier_place.rst``
    * - T1
      - ac22e19
      - cpr_group
@@ -57,4 +68,5 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
 partition boundary. T1 used a partition abstract and a budget model of its
-ports. T2 used views written from the P1 placement.
+ports. T2 used views written from the P1 placement. P2 is the same flow with
+those ports registered.
