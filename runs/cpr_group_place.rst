@@ -154,6 +154,55 @@ their location.
      - +0.8 ps
      - 0
 
+Partition views with registered seeds
+-------------------------------------
+
+The partition then registered ``pilot_seed_x``, ``pilot_seed_y`` and
+``sc_index`` at its boundary and wrote views from its new placed database into
+its own build folder. The top was rebuilt on those views from synthesis
+through global route, with the same scripts. The seed inputs now need little
+setup inside the partition, so the former worst path closes with room to spare.
+
+.. code-block:: none
+
+   u_subcarrier0/pilot_seed_x[11] (cpr_subcarrier)  809.47  380.40  429.06 (MET)
+   u_subcarrier3/active (cpr_subcarrier)            777.20  306.59  470.60 (MET)
+
+The worst path is now the assignment counter, from ``u_input_stage.block_q``
+to ``u_input_stage.assignments[15]`` (+29.1 ps, 15 levels). The corridor under
+the monitor SRAMs is as full as before, and no top route uses M7 over
+``u_subcarrier2`` or ``u_subcarrier3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Views from the first partition placement
+     - Partition's own views, seeds registered
+   * - func setup at SS
+     - +28.7 ps (seed path)
+     - +29.1 ps (assignment counter)
+   * - Seed path at SS
+     - +28.7 ps
+     - +429.1 ps
+   * - shift setup at SS
+     - +543.5 ps
+     - +524.3 ps
+   * - Hold at FF, before the clock tree
+     - func −8.8 ps, shift +12.1 ps
+     - func −8.9 ps, shift +2.0 ps
+   * - Global route
+     - no overflow, 13.6% of tracks
+     - no overflow, 13.7% of tracks, 332,888 um
+   * - Placed top cells
+     - 13,497
+     - 13,545 (1,904.2 um² without taps)
+   * - Utilization
+     - 70.9%
+     - 71.0%
+
+The floorplan check passes on this database (61 checks).
+
 Not checked
 -----------
 

@@ -64,9 +64,20 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not routed
      - not recorded
      - ``cpr_group_place.rst``
+   * - T3
+     - 1986fa5
+     - cpr_group
+     - global route
+     - +29.1
+     - 0
+     - −8.9
+     - 0
+     - not routed
+     - 1,904.2
+     - ``cpr_group_place.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
 partition boundary. T1 used a partition abstract and a budget model of its
 ports. T2 used views written from the P1 placement. P2 is the same flow with
-those ports registered.
+those ports registered, and T3 is the top on P2's views.
