@@ -39,12 +39,14 @@ endef
 CPR_SUBCARRIER_CONSTRAINTS := $(wildcard constraints/cpr_subcarrier/*.sdc)
 CPR_SUBCARRIER_STAMP = sh flow/scripts/stamp.sh
 
-.PHONY: cpr_subcarrier-synth cpr_subcarrier-floorplan cpr_subcarrier-place cpr_subcarrier-reports cpr_subcarrier-views cpr_subcarrier-early FORCE
+.PHONY: cpr_subcarrier-synth cpr_subcarrier-floorplan cpr_subcarrier-place cpr_subcarrier-cts \
+	cpr_subcarrier-reports cpr_subcarrier-cts-reports cpr_subcarrier-views cpr_subcarrier-early FORCE
 FORCE:
 
 cpr_subcarrier-synth: $(CPR_SUBCARRIER_DIR)/1_synth.v
 cpr_subcarrier-floorplan: $(CPR_SUBCARRIER_DIR)/2_4_scan_swap.odb
 cpr_subcarrier-place: $(CPR_SUBCARRIER_DIR)/placed.odb
+cpr_subcarrier-cts: $(CPR_SUBCARRIER_DIR)/cts.odb
 
 # synthesis
 $(CPR_SUBCARRIER_DIR)/stamps/synth: FORCE
@@ -107,12 +109,26 @@ $(CPR_SUBCARRIER_DIR)/stamps/place_repair: FORCE
 $(CPR_SUBCARRIER_DIR)/placed.odb: $(CPR_SUBCARRIER_DIR)/3_2_scan_stitch.odb $(CPR_SUBCARRIER_DIR)/stamps/place_repair
 	$(call cpr_subcarrier_stage,place_repair.tcl)
 
-# timing and size after placement, one session a mode
-cpr_subcarrier-reports: $(foreach mode,flow func shift,$(CPR_SUBCARRIER_DIR)/reports/place_$(mode)_summary.txt) $(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt
+# clock tree, its bank taps and timing repair
+$(CPR_SUBCARRIER_DIR)/stamps/cts: FORCE
+	@$(CPR_SUBCARRIER_STAMP) $@ "" flow/scripts/open_stage.tcl flow/scripts/clock_arrival.tcl flow/scripts/cts.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 
-$(CPR_SUBCARRIER_DIR)/reports/place_%_summary.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/report_place.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+$(CPR_SUBCARRIER_DIR)/cts.odb: $(CPR_SUBCARRIER_DIR)/placed.odb $(CPR_SUBCARRIER_DIR)/stamps/cts
+	$(call cpr_subcarrier_stage,cts.tcl)
+
+# timing and size at each stage, one session a mode
+CPR_SUBCARRIER_MODES := flow func shift
+
+cpr_subcarrier-reports: $(foreach mode,$(CPR_SUBCARRIER_MODES),$(CPR_SUBCARRIER_DIR)/reports/place_$(mode)_summary.txt) $(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt
+cpr_subcarrier-cts-reports: $(foreach mode,$(CPR_SUBCARRIER_MODES),$(CPR_SUBCARRIER_DIR)/reports/cts_$(mode)_summary.txt)
+
+$(CPR_SUBCARRIER_DIR)/reports/place_%_summary.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/report_stage.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=place MODE=$* $(CPR_SUBCARRIER_OPENROAD) \
-		-log $(CPR_SUBCARRIER_DIR)/logs/report_place_$*.log flow/scripts/report_place.tcl
+		-log $(CPR_SUBCARRIER_DIR)/logs/report_place_$*.log flow/scripts/report_stage.tcl
+
+$(CPR_SUBCARRIER_DIR)/reports/cts_%_summary.txt: $(CPR_SUBCARRIER_DIR)/cts.odb flow/scripts/report_stage.tcl flow/scripts/clock_arrival.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=cts MODE=$* CLOCK_TREE_BUILT=1 $(CPR_SUBCARRIER_OPENROAD) \
+		-log $(CPR_SUBCARRIER_DIR)/logs/report_cts_$*.log flow/scripts/report_stage.tcl
 
 # abstract and timing views for the top, one session a corner
 CPR_SUBCARRIER_VIEWS := $(CPR_SUBCARRIER_DIR)/views

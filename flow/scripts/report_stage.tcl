@@ -1,5 +1,15 @@
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 source flow/scripts/open_stage.tcl
-estimate_parasitics -placement
+
+# extracted parasitics once routed, read for each corner
+if {[info exists ::env(SPEF_PREFIX)]} {
+    read_spef -corner slow $::env(SPEF_PREFIX)_SS.spef
+    read_spef -corner fast $::env(SPEF_PREFIX)_FF.spef
+} else {
+    estimate_parasitics -placement
+}
 set prefix $::env(REPORTS)/$::env(STAGE)_$::env(MODE)
 
 # worst paths
@@ -53,3 +63,43 @@ dict for {module count} $counts {
     puts $summary [format "module %-16s %6d cells" $module $count]
 }
 close $summary
+
+# clock tree
+# With test_mode at 1, OpenSTA passes no clock edge through the root gate, so
+# the shift mode has no tree to report.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(MODE) ne "shift"} {
+    source flow/scripts/clock_arrival.tcl
+    report_clock_skew -setup -digits 1 > ${prefix}_skew.txt
+    report_clock_skew -hold -digits 1 >> ${prefix}_skew.txt
+    report_clock_latency -digits 1 >> ${prefix}_skew.txt
+
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $macros} {
+            lappend registers [get_full_name $pin]
+        }
+    }
+    set clocks [open ${prefix}_clock.txt w]
+    foreach corner $::env(CORNERS) {
+        set times [lmap pin $registers {clock_arrival $pin $corner}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $clocks [format "%-5s %d registers, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" $corner \
+            [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {$mean * 1e12}] \
+            [expr {[tcl::mathfunc::max {*}$times] * 1e12}] \
+            [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}]]
+        foreach bank $macros {
+            set bank_feeders [feeders $bank]
+            set bank_time [clock_arrival $bank/clk $corner]
+            puts $clocks [format "%-5s %s at %.1f ps, %.1f ps ahead of the earliest of %d feeding registers" $corner \
+                $bank [expr {$bank_time * 1e12}] [expr {([earliest $bank_feeders $corner] - $bank_time) * 1e12}] \
+                [llength $bank_feeders]]
+        }
+    }
+    close $clocks
+}
