@@ -75,9 +75,23 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not routed
      - 1,904.2
      - ``cpr_group_place.rst``
+   * - P3
+     - 520fbf5
+     - cpr_subcarrier
+     - clock tree and repair
+     - +65.6
+     - 0
+     - +5.7
+     - not run
+     - not routed
+     - not recorded
+     - ``cpr_subcarrier_place.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
 partition boundary. T1 used a partition abstract and a budget model of its
 ports. T2 used views written from the P1 placement. P2 is the same flow with
 those ports registered, and T3 is the top on P2's views.
+P3 is the partition's clock tree with setup and hold repaired at both
+corners, with a register skew of 29.7 ps at SS around a mean insertion of
+307 ps.
