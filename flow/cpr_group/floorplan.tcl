@@ -62,8 +62,11 @@ if {[llength $partitions] != 4} {
 set index 0
 foreach inst $partitions {
   set x [snap [expr {$margin_x + $index * ($partition_width + $channel)}] 0.432]
+  # The east one goes as far east as the M5 pitch allows from the west one.
+  # Flush with the core edge, its pins were off the tracks, and the router
+  # found no access to one of them.
   if {$index == 3} {
-    set x [expr {$die_width - $margin_x - $partition_width}]
+    set x [expr {$margin_x + floor(($die_width - 2 * $margin_x - $partition_width) / 0.048) * 0.048}]
   }
   place_inst -name [$inst getName] -location [list $x $margin_y] -orientation R0 -status FIRM
   incr index
@@ -248,7 +251,10 @@ proc place_bank {pattern direction x_from step} {
   puts "bank $pattern: $count registers"
 }
 
-place_bank {sym_in_*} load [expr {$margin_x + 3.0}] 2.0
+# The marker register is ungated and feeds the acceptance logic in the
+# spine. Held at the west edge, it hung alone 60 ps late on the ungated
+# clock tree, so it is left to the placer.
+place_bank {sym_in_data*} load [expr {$margin_x + 3.0}] 2.0
 place_bank {sym_out_*} driver [expr {$die_width - $margin_x - 5.0}] -2.0
 
 source flow/cpr_group/scan.tcl

@@ -1,16 +1,29 @@
 source flow/cpr_group/settings.tcl
 set mode $::env(MODE)
-read_timing
-read_db $build_dir/placed.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+read_timing $corners
+read_db $build_dir/$stage.odb
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/cpr_group/$mode.sdc
 set_parasitics
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max
-report_tns
+report_tns -max
 report_worst_slack -min
-report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} > $build_dir/${mode}_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 > $build_dir/${mode}_hold_paths.txt
+report_tns -min
+set suffix [expr {[llength $corners] == 1 ? "_$corners" : ""}]
+report_checks -path_delay max -corner [lindex $corners 0] -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} > $build_dir/${mode}${suffix}_setup_paths.txt
+report_checks -path_delay min -corner [lindex $corners end] -group_path_count 5 > $build_dir/${mode}${suffix}_hold_paths.txt
 
 # cell counts and utilization, sign-off style (cells, taps and macros over the core)
 set block [ord::get_db_block]
@@ -20,6 +33,9 @@ set used 0.0
 array set count {logic 0 buffer 0 flop 0 physical 0 macro 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set name [$master getName]
   if {[$master isBlock]} {

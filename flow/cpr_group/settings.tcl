@@ -33,10 +33,11 @@ proc read_views {} {
   read_lef $views_dir/cpr_subcarrier.lef
 }
 
-proc read_timing {} {
+proc read_timing {{corners {slow fast}}} {
   global lib_dir views_dir
-  define_corners slow fast
-  foreach {corner kit_corner} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach file [kit_libs $kit_corner] {
       read_liberty -corner $corner $file
     }
@@ -55,9 +56,9 @@ proc set_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {slow fast}}} {
   global build_dir
-  read_timing
+  read_timing $corners
   read_db $build_dir/$name.odb
   read_sdc constraints/cpr_group/flow.sdc
   set_parasitics
@@ -95,4 +96,27 @@ proc dbu {microns} {
 
 proc snap {value grid} {
   return [expr {round(round($value / $grid) * $grid * 1000.0) / 1000.0}]
+}
+
+# Earliest and latest register of the partition's own tree, from its view.
+# The view takes the earliest at the early derate and the latest at the late
+# one, both 5%, so they are brought back to the latency midway between early
+# and late that the top's own registers are measured by.
+proc view_tree {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("core_clk")} $text]
+  set end [string first {pin(} $text [expr {$start + 10}]]
+  set block [string range $text $start $end]
+  set found {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"}]
+    if {![regexp $pattern $block -> value]} {
+      error "$file gives no ${kind}_clock_tree_path on core_clk"
+    }
+    lappend found $value
+  }
+  lassign $found earliest latest
+  return [list [expr {$earliest / 0.95}] [expr {$latest / 1.05}]]
 }

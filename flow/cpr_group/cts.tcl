@@ -1,0 +1,47 @@
+source flow/cpr_group/settings.tcl
+load_stage tree
+set_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# port budgets now count from the mean register arrival of the built tree
+set ::clock_tree_built 1
+read_sdc constraints/cpr_group/flow.sdc
+set_propagated_clock [all_clocks]
+
+# The last gate of each enable goes beside its clock gate. The gate's clock
+# is early by the depth of the tree under it, and the placer had left the
+# input gate's OR 50 um away, between the valid pin and the reset hold.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+        [$iterm getInst] setLocation {*}[$inst getLocation]
+      }
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
+
+# The symbol inputs are held at zero against the mean register arrival, so
+# every input register misses hold by the clock's on-chip variation. The
+# platform bars the HB delay cells, which are let back in for hold repair
+# only, because they need half the buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency
+report_checks -path_delay max -corner slow -group_path_count 5
+report_checks -path_delay min -corner fast -group_path_count 5
+report_design_area
+save_stage cts

@@ -1,0 +1,223 @@
+source flow/cpr_group/settings.tcl
+load_stage placed slow
+set_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set block [ord::get_db_block]
+
+lassign [view_tree $views_dir/cpr_subcarrier_SS.lib] tree_min tree_max
+if {$tree_min <= 0.0} {
+  error "the partition views in $views_dir have no clock tree"
+}
+
+# The tree builder would put the monitor SRAMs on its macro tree with the
+# partitions, clocked far from their registers. Their clock pins are taken
+# off the net here and hung on the monitor gate after the tree.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm
+    set monitor_net [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# the partitions' clock pins are balanced with the insertion delay of their views
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# hand balance at the slow corner, on the latency midway between early and late
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc latency {iterm} {
+  set pin [sta_pin $iterm]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc mean_latency {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [latency $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# clock pins of the flops under a net, through the tree's buffers
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_clock_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set found [concat $found [tree_registers $output]]
+      }
+    } elseif {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc loads_of {net} {
+  return [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
+}
+
+# Move a sink up its branch to the last net that is still early enough,
+# and take out the buffers that drive nothing after the move.
+proc move_up {iterm arrival} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]] || [latency $driver] <= $arrival} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  while {[llength [$old getITerms]] == 1} {
+    set buffer [[lindex [$old getITerms] 0] getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $upstream
+  }
+  estimate_parasitics -placement
+}
+
+# Delay the loads of a net by a chain of buffers, one at a time, until the
+# measured clock pins arrive no earlier than the target.
+set delay_count 0
+proc delay_loads {net loads measured target} {
+  global delay_count
+  set location [lmap value [[[driver_of $net] getInst] getLocation] {ord::dbu_to_microns $value}]
+  while {[mean_latency $measured] < $target - 8.0} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+      -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location \
+      -buffer_name clock_delay_[incr delay_count] -net_name clock_delay_net_$delay_count
+    set loads [list [[[driver_of [[lindex $loads 0] getNet]] getInst] findITerm A]]
+    estimate_parasitics -placement
+  }
+}
+
+# Branches are the register tree and every gate, each delayed to the
+# latest mean. A gate is delayed ahead of its clock pin, which leaves its
+# enable the most time.
+set monitor_gate [[driver_of $monitor_net] getInst]
+set register_tree [$block findNet core_clk_regs]
+set branches [list $register_tree]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branches [[$inst findITerm GCLK] getNet]
+    lappend gates $inst
+  }
+}
+set target 0.0
+foreach net $branches {
+  set target [expr {max($target, [mean_latency [tree_registers $net]])}]
+}
+puts [format "clock target %.1f ps" $target]
+delay_loads $register_tree [loads_of $register_tree] [tree_registers $register_tree] $target
+foreach gate $gates {
+  if {$gate ne $monitor_gate} {
+    set clock_pin [$gate findITerm CLK]
+    delay_loads [$clock_pin getNet] [list $clock_pin] [tree_registers [[$gate findITerm GCLK] getNet]] $target
+  }
+}
+
+# partitions: pin latency plus the middle of their own tree on the target
+set pin_target [expr {$target - ($tree_min + $tree_max) / 2.0}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_subcarrier"} {
+    set pin [$inst findITerm core_clk]
+    if {[latency $pin] > $pin_target + 8.0} {
+      move_up $pin $pin_target
+    }
+    delay_loads [$pin getNet] [list $pin] [list $pin] $pin_target
+    puts [format "%s: pin %.1f ps" [$inst getName] [latency $pin]]
+  }
+}
+
+# The SRAMs hang on the monitor gate through one buffer. The gate then
+# moves up its branch until they lead the earliest register that feeds
+# them by 125 ps, which leaves more than 60 ps at the fast corner, and
+# the gate's own registers are delayed back to the target.
+set monitor_net [[$monitor_gate findITerm GCLK] getNet]
+set monitor_loads [loads_of $monitor_net]
+set monitor_registers [tree_registers $monitor_net]
+set x 0
+set y 0
+foreach iterm $sram_pins {
+  $iterm connect $monitor_net
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set x [expr {$x + $pin_x / [llength $sram_pins]}]
+  set y [expr {$y + $pin_y / [llength $sram_pins]}]
+}
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$monitor_net getName] \
+  -load_pins [lmap iterm $sram_pins {sta_pin $iterm}] \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  -buffer_name sram_clock_buffer -net_name sram_clock
+estimate_parasitics -placement
+
+set feeding_min $target
+foreach iterm $sram_pins {
+  set inputs [get_pins [[$iterm getInst] getName]/* -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ni $monitor_registers} {
+      set feeding_min [expr {min($feeding_min, [latency $clock_pin])}]
+    }
+  }
+}
+set monitor_net [[$monitor_gate findITerm GCLK] getNet]
+set gate_clock [$monitor_gate findITerm CLK]
+set gate_delay [expr {[latency [lindex $sram_pins 0]] - [latency $gate_clock]}]
+move_up $gate_clock [expr {$feeding_min - 125.0 - $gate_delay}]
+delay_loads $monitor_net $monitor_loads $monitor_registers $target
+
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  puts [format "%s: clock pin %.1f ps, registers %.1f ps" [$gate getName] [latency [$gate findITerm CLK]] [mean_latency [tree_registers $net]]]
+}
+puts [format "register tree: %.1f ps" [mean_latency [tree_registers $register_tree]]]
+puts [format "SRAM clock %.1f ps, earliest feeding register %.1f ps" [latency [lindex $sram_pins 0]] $feeding_min]
+puts "clock delay buffers: $delay_count"
+
+detailed_placement
+check_placement
+save_stage tree
