@@ -1,0 +1,22 @@
+# databases under check: the placed ones until routing, then CHECK_STAGE=final
+CHECK_STAGE ?= placed
+CHECK_SUBCARRIER_DB ?= $(BUILD)/cpr_subcarrier/$(CHECK_STAGE).odb
+CHECK_GROUP_DB ?= $(BUILD)/cpr_group/$(CHECK_STAGE).odb
+
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: check-scan check-vt check-idle-power
+
+# shift through every chain, the partition alone and the top with its partitions
+check-scan:
+	bash scripts/scan_shift.sh cpr_subcarrier $(CHECK_SUBCARRIER_DB)
+	bash scripts/scan_shift.sh cpr_group $(CHECK_GROUP_DB) $(CHECK_SUBCARRIER_DB)
+
+# SLVT share of each level's standard cells
+check-vt:
+	$(CHECK_OPENROAD) -db $(CHECK_SUBCARRIER_DB) scripts/vt_share.tcl
+	$(CHECK_OPENROAD) -db $(CHECK_GROUP_DB) scripts/vt_share.tcl
+
+# standard-cell power of the unassigned group against the workload
+check-idle-power:
+	bash scripts/idle_power.sh $(CHECK_GROUP_DB) $(CHECK_SUBCARRIER_DB)

@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage() {
+  echo "usage: $0 [-i IDLE_PLUSARG] GROUP_DB PARTITION_DB" >&2
+  exit 2
+}
+
+idle_plusargs=()
+while getopts "i:" option; do
+  case $option in
+    i) idle_plusargs+=("$OPTARG") ;;
+    *) usage ;;
+  esac
+done
+shift $((OPTIND - 1))
+[ $# -eq 2 ] || usage
+group_db=$1
+partition_db=$2
+limit_pct=${IDLE_LIMIT_PCT:-15}
+for file in "$group_db" "$partition_db"; do
+  [ -f "$file" ] || { echo "FAIL idle power: $file does not exist" >&2; exit 1; }
+done
+
+out=build/dft/power
+mkdir -p "$out"
+rm -f "$out"/*.saif "$out"/*.log "$out"/*.txt
+fail() {
+  echo "FAIL idle power: $*" >&2
+  exit 1
+}
+openroad_run() {
+  openroad -exit -no_init -no_splash -threads 1 -log "$out/$1.log" "$2" >/dev/null \
+    || { tail -n 20 "$out/$1.log"; fail "$2 stopped"; }
+}
+
+# Netlists and models replace the old ones only where they differ, so that
+# Verilator skips the build when the databases are unchanged.
+replace() {
+  for file in "$@"; do
+    cmp -s "$file.new" "$file" && rm "$file.new" || mv "$file.new" "$file"
+  done
+}
+DB=$partition_db NETLIST=$out/cpr_subcarrier.v.new openroad_run partition_netlist scripts/sim_netlist.tcl
+DB=$group_db NETLIST=$out/cpr_group.v.new CELLS=$out/cells.v.new openroad_run netlist scripts/sim_netlist.tcl
+replace "$out/cpr_subcarrier.v" "$out/cpr_group.v" "$out/cells.v"
+
+# parasitics of both levels
+DB=$partition_db SPEF=$out/cpr_subcarrier.spef openroad_run partition_parasitics scripts/power_parasitics.tcl
+DB=$group_db SPEF=$out/cpr_group.spef openroad_run parasitics scripts/power_parasitics.tcl
+grep -h '^parasitics' "$out/partition_parasitics.log" "$out/parasitics.log"
+
+# Cell and net names in the databases hold the divider, and in the flat
+# netlist they are escaped identifiers. The parasitics are escaped to match,
+# or OpenSTA takes each name for a path through the hierarchy.
+sed -i '/^\*DIVIDER/!s#/#\\/#g' "$out/cpr_subcarrier.spef" "$out/cpr_group.spef"
+
+# One copy of the partition model serves all four instances, which cuts the
+# build time. The trace declarations are built without optimization, since
+# they are most of the code and run once.
+printf '`verilator_config\nno_inline -module "cpr_subcarrier"\n' >"$out/power.vlt.new"
+replace "$out/power.vlt"
+verilator --binary --timing --trace-saif -j "${CHECK_THREADS:-3}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1" --top-module power_tb -Mdir "$out/obj" -o power_tb \
+  "$out/power.vlt" rtl/cpr_pkg.sv tb/cpr_group_tb.sv tb/idle_power_tb.sv tb/power_window.sv tb/power_tb.sv \
+  "$out/cpr_group.v" "$out/cpr_subcarrier.v" "$out/cells.v" \
+  tb/models/asap7_icg.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+  >"$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log" >&2; fail "the bench did not build"; }
+
+# The workload run gives the window of full load. The idle group runs beside
+# it from the same reset, and is read over the same window.
+"$out/obj/power_tb" +test=workload "${idle_plusargs[@]}" >"$out/workload.log" 2>&1 || true
+grep -q '^BENCH PASS' "$out/workload.log" \
+  || { grep -m 10 'MISMATCH\|BENCH' "$out/workload.log" >&2; fail "the workload run fails on the netlist"; }
+load_start=$(sed -n 's/^FIGURE load_start_ns //p' "$out/workload.log")
+load_end=$(sed -n 's/^FIGURE load_end_ns //p' "$out/workload.log")
+[ -n "$load_start" ] && [ -n "$load_end" ] || fail "the workload run printed no load window"
+for edge in start end; do
+  eval time_ns=\$load_$edge
+  "$out/obj/power_tb" +test=workload "${idle_plusargs[@]}" +saif="$out/to_$edge.saif" +saif_end_ns="$time_ns" \
+    >"$out/to_$edge.log" 2>&1
+done
+tclsh scripts/saif_window.tcl "$out/to_start.saif" "$out/to_end.saif" "$out/window.saif" power_tb
+
+# standard-cell power at the typical corner, one session a run
+for run in workload idle; do
+  OUT=$out RUN=$run ACTIVITY=$out/window.saif SCOPE=power_tb/$run/dut \
+    sta -no_init -no_splash -threads 1 -exit scripts/idle_power.tcl >"$out/sta_$run.log" 2>&1 \
+    || { tail -n 20 "$out/sta_$run.log"; fail "power analysis of the $run run stopped"; }
+  grep -A3 '^Annotated' "$out/sta_$run.log" | head -4
+done
+
+full=$(awk '/^POWER workload/ {print $8}' "$out/sta_workload.log")
+idle=$(awk '/^POWER idle/ {print $8}' "$out/sta_idle.log")
+[ -n "$full" ] && [ -n "$idle" ] || fail "no power figure"
+awk -v full="$full" -v idle="$idle" -v limit="$limit_pct" -v start="$load_start" -v end="$load_end" 'BEGIN {
+  ratio = 100 * idle / full
+  printf "full load %.3f mW (workload, %d to %d ns), idle %.3f mW, idle %.1f%% of full load, limit %s%%\n",
+    full * 1e3, start, end, idle * 1e3, ratio, limit
+  if (ratio > limit) {
+    print "FAIL idle power"
+    exit 1
+  }
+  print "PASS idle power"
+}'
