@@ -9,7 +9,7 @@ all: cpr_subcarrier-place cpr_group-place
 
 include flow/cpr_subcarrier.mk
 include flow/cpr_group.mk
--include flow/checks.mk
+include flow/checks.mk
 
 vectors:
 	python3 model/gen_cases.py
