@@ -1,6 +1,7 @@
 include flow/cpr_subcarrier/rtl.mk
 
 CPR_SUBCARRIER_DIR := $(BUILD)/cpr_subcarrier
+CPR_SUBCARRIER_VIEWS := $(CPR_SUBCARRIER_DIR)/views
 CPR_SUBCARRIER_ORFS_WORK := $(abspath $(CPR_SUBCARRIER_DIR))/orfs
 CPR_SUBCARRIER_ORFS_RESULTS := $(CPR_SUBCARRIER_ORFS_WORK)/results/asap7/cpr_subcarrier/base
 CPR_SUBCARRIER_VARS := $(CPR_SUBCARRIER_ORFS_WORK)/objects/asap7/cpr_subcarrier/base/vars.tcl
@@ -39,14 +40,15 @@ endef
 CPR_SUBCARRIER_CONSTRAINTS := $(wildcard constraints/cpr_subcarrier/*.sdc)
 CPR_SUBCARRIER_STAMP = sh flow/scripts/stamp.sh
 
-.PHONY: cpr_subcarrier-synth cpr_subcarrier-floorplan cpr_subcarrier-place cpr_subcarrier-cts \
-	cpr_subcarrier-reports cpr_subcarrier-cts-reports cpr_subcarrier-views cpr_subcarrier-early FORCE
+.PHONY: cpr_subcarrier-synth cpr_subcarrier-floorplan cpr_subcarrier-place cpr_subcarrier-cts cpr_subcarrier-route \
+	cpr_subcarrier-reports cpr_subcarrier-cts-reports cpr_subcarrier-route-reports cpr_subcarrier-views cpr_subcarrier-early FORCE
 FORCE:
 
 cpr_subcarrier-synth: $(CPR_SUBCARRIER_DIR)/1_synth.v
 cpr_subcarrier-floorplan: $(CPR_SUBCARRIER_DIR)/2_4_scan_swap.odb
 cpr_subcarrier-place: $(CPR_SUBCARRIER_DIR)/placed.odb
 cpr_subcarrier-cts: $(CPR_SUBCARRIER_DIR)/cts.odb
+cpr_subcarrier-route: $(CPR_SUBCARRIER_DIR)/final.gds $(CPR_SUBCARRIER_DIR)/1_synth.v
 
 # synthesis
 $(CPR_SUBCARRIER_DIR)/stamps/synth: FORCE
@@ -116,11 +118,36 @@ $(CPR_SUBCARRIER_DIR)/stamps/cts: FORCE
 $(CPR_SUBCARRIER_DIR)/cts.odb: $(CPR_SUBCARRIER_DIR)/placed.odb $(CPR_SUBCARRIER_DIR)/stamps/cts
 	$(call cpr_subcarrier_stage,cts.tcl)
 
+# global and detailed route, fill
+$(CPR_SUBCARRIER_DIR)/stamps/route: FORCE
+	@$(CPR_SUBCARRIER_STAMP) $@ "" flow/scripts/open_stage.tcl flow/scripts/route.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+
+$(CPR_SUBCARRIER_DIR)/final.odb: $(CPR_SUBCARRIER_DIR)/cts.odb $(CPR_SUBCARRIER_DIR)/stamps/route
+	$(call cpr_subcarrier_stage,route.tcl)
+
+$(CPR_SUBCARRIER_DIR)/final.def $(CPR_SUBCARRIER_DIR)/final.v: $(CPR_SUBCARRIER_DIR)/final.odb
+
+# layout stream with the cells as instances
+# The technology file names its LEFs relative to the DEF's folder, and a DEF
+# read from anywhere else loses its vias with only a warning, so both sit
+# side by side.
+CPR_SUBCARRIER_VARS_SH := $(CPR_SUBCARRIER_ORFS_WORK)/objects/asap7/cpr_subcarrier/base/vars.sh
+
+$(CPR_SUBCARRIER_DIR)/final.gds: $(CPR_SUBCARRIER_DIR)/final.def
+	. $(CPR_SUBCARRIER_VARS_SH) && \
+	python3 $$FLOW_HOME/util/generate_klayout_tech.py --template $$PLATFORM_DIR/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+		--reference-dir $(@D) && \
+	klayout -zz -rd design_name=cpr_subcarrier -rd in_def=$< -rd in_files="$$GDS_FILES" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+		-r $$FLOW_HOME/util/def2stream.py > $(CPR_SUBCARRIER_DIR)/logs/gds.log 2>&1
+
 # timing and size at each stage, one session a mode
 CPR_SUBCARRIER_MODES := flow func shift
 
 cpr_subcarrier-reports: $(foreach mode,$(CPR_SUBCARRIER_MODES),$(CPR_SUBCARRIER_DIR)/reports/place_$(mode)_summary.txt) $(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt
 cpr_subcarrier-cts-reports: $(foreach mode,$(CPR_SUBCARRIER_MODES),$(CPR_SUBCARRIER_DIR)/reports/cts_$(mode)_summary.txt)
+cpr_subcarrier-route-reports: $(foreach mode,$(CPR_SUBCARRIER_MODES),$(CPR_SUBCARRIER_DIR)/reports/route_$(mode)_summary.txt)
 
 $(CPR_SUBCARRIER_DIR)/reports/place_%_summary.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/report_stage.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=place MODE=$* $(CPR_SUBCARRIER_OPENROAD) \
@@ -130,18 +157,25 @@ $(CPR_SUBCARRIER_DIR)/reports/cts_%_summary.txt: $(CPR_SUBCARRIER_DIR)/cts.odb f
 	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=cts MODE=$* CLOCK_TREE_BUILT=1 $(CPR_SUBCARRIER_OPENROAD) \
 		-log $(CPR_SUBCARRIER_DIR)/logs/report_cts_$*.log flow/scripts/report_stage.tcl
 
-# abstract and timing views for the top, one session a corner
-CPR_SUBCARRIER_VIEWS := $(CPR_SUBCARRIER_DIR)/views
-CPR_SUBCARRIER_VIEW_SOURCE := $(CPR_SUBCARRIER_DIR)/placed.odb
+$(CPR_SUBCARRIER_DIR)/reports/route_%_summary.txt: $(CPR_SUBCARRIER_DIR)/final.odb $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.spef flow/scripts/report_stage.tcl flow/scripts/clock_arrival.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+	IN=$< SDC=constraints/cpr_subcarrier/$*.sdc STAGE=route MODE=$* CLOCK_TREE_BUILT=1 \
+		SPEF_PREFIX=$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier $(CPR_SUBCARRIER_OPENROAD) \
+		-log $(CPR_SUBCARRIER_DIR)/logs/report_route_$*.log flow/scripts/report_stage.tcl
 
-cpr_subcarrier-views: $(foreach corner,SS TT FF,$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_$(corner).lib) $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef
+# abstract, timing views, netlist and parasitics for the top, one session a corner
+CPR_SUBCARRIER_VIEW_SOURCE := $(CPR_SUBCARRIER_DIR)/final.odb
+CPR_SUBCARRIER_CORNERS := SS TT FF
+
+cpr_subcarrier-views: $(foreach corner,$(CPR_SUBCARRIER_CORNERS),$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_$(corner).lib) \
+	$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v
 
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib: $(CPR_SUBCARRIER_VIEW_SOURCE) flow/scripts/write_views.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 	mkdir -p $(@D)
 	IN=$< SDC=$(CPR_SUBCARRIER_SDC) VIEW_CORNER=$* VIEWS=$(@D) $(CPR_SUBCARRIER_OPENROAD) \
 		-log $(CPR_SUBCARRIER_DIR)/logs/views_$*.log flow/scripts/write_views.tcl
 
-$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib
+$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.spef: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib ;
+$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib ;
 
 # constraints and taps on the placed partition
 cpr_subcarrier-early: $(CPR_SUBCARRIER_DIR)/placed.odb
@@ -150,6 +184,10 @@ cpr_subcarrier-early: $(CPR_SUBCARRIER_DIR)/placed.odb
 runs/cpr_subcarrier_placed.png: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/cpr_subcarrier_picture.tcl
 	IN=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
 		-log $(CPR_SUBCARRIER_DIR)/logs/picture.log flow/scripts/cpr_subcarrier_picture.tcl
+
+runs/cpr_subcarrier_routed.png: $(CPR_SUBCARRIER_DIR)/final.odb flow/scripts/cpr_subcarrier_picture.tcl
+	IN=$< PICTURE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
+		-log $(CPR_SUBCARRIER_DIR)/logs/picture_routed.log flow/scripts/cpr_subcarrier_picture.tcl
 
 # global route of the placed partition as a congestion estimate
 $(CPR_SUBCARRIER_DIR)/reports/route_estimate.txt: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/route_estimate.tcl

@@ -55,8 +55,11 @@ if {[llength $banks] != 2} {
 }
 lassign $banks west_bank east_bank
 set bank_width [expr {double([[[$block findInst $east_bank] getMaster] getWidth]) / $dbu}]
-place_macro -macro_name $west_bank -location [list $core_left $core_bottom] -orientation MY -exact
-place_macro -macro_name $east_bank -location [list [expr {$core_right - $bank_width}] $core_bottom] -orientation R0 -exact
+# place_macro snaps each bank so that its M4 pins sit on tracks, 24 nm above
+# the core edge. Placed exactly on the edge, the pins fell between tracks and
+# detailed routing could not reach the east bank's pins (DRT-0255).
+place_macro -macro_name $west_bank -location [list $core_left $core_bottom] -orientation MY
+place_macro -macro_name $east_bank -location [list [expr {$core_right - $bank_width}] $core_bottom] -orientation R0
 foreach name $banks {
     set inst [$block findInst $name]
     set box [$inst getBBox]

@@ -1,11 +1,12 @@
 read_db $::env(IN)
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
 
 # the display settings and highlights need the GUI, which runs headless here.
 gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
-    gui::set_display_controls "Nets/Signal" visible false
-    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Nets/Signal" visible $::wires
+    gui::set_display_controls "Nets/Clock" visible $::wires
     gui::set_display_controls "Misc/Scale bar" visible true
 
     # one colour a unit

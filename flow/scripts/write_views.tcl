@@ -15,13 +15,24 @@ foreach lib $libs {
     read_liberty $lib
 }
 
+# propagated clock without a driver on the clock port, because
+# write_timing_model adds the driver delay to every arc.
 set ::partition_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-    $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+# extracted parasitics
+# The kit has one set of extraction rules, so every corner's SPEF comes from
+# the same wires and differs only in the name it is written under.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set prefix $::env(VIEWS)/$::env(DESIGN_NAME)
+write_spef ${prefix}_$corner.spef
+read_spef ${prefix}_$corner.spef
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) ${prefix}_$corner.lib
+
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $prefix.lef
+    write_verilog $prefix.v
 }
