@@ -51,11 +51,12 @@ foreach bank $banks {
     set core [$block getCoreArea]
     set step [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? 3 * $dbu : -3 * $dbu}]
 
-    set tap_name [regsub -all {/} $bank _]_clock_tap
-    set buffer [odb::dbInst_create $block $tap_master $tap_name]
+    # the net and the buffer need different names, or Verilog readers refuse the netlist
+    set bank_name [regsub -all {/} $bank _]
+    set buffer [odb::dbInst_create $block $tap_master ${bank_name}_clock_tap]
     $buffer setLocation [expr {$pin_x + $step}] $pin_y
     $buffer setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block $tap_name]
+    set tap_net [odb::dbNet_create $block ${bank_name}_clock]
     $tap_net setSigType CLOCK
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $tap_net

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
     set cell_area [expr {$cell_area + $area}]
     incr cells
     set module [lindex [split [$inst getName] /] 0]
