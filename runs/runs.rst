@@ -42,6 +42,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not routed
      - 3,851.9
      - ``cpr_subcarrier_place.rst``
+   * - R1
+     - 29f0512
+     - cpr_subcarrier
+     - routed, sign-off
+     - +39.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,980
+     - ``cpr_subcarrier_route.rst``
    * - T1
      - ac22e19
      - cpr_group
@@ -95,3 +106,5 @@ those ports registered, and T3 is the top on P2's views.
 P3 is the partition's clock tree with setup and hold repaired at both
 corners, with a register skew of 29.7 ps at SS around a mean insertion of
 307 ps.
+R1 is the first routed partition. Its sign-off run failed every check that
+reads the netlist, because a bank clock tap net shared its buffer's name.
