@@ -477,3 +477,57 @@ Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
 Each partition has four chains. The top has 17: chains 0 to 15 each pass
 through one partition chain and then a segment of the top's core flip-flops,
 and chain 16 holds the ring-domain flip-flops.
+
+Floorplan and sizes
+-------------------
+
+The sizes below come from the first synthesis and placement of each level
+(runs P2 and T3 of the run table) and are recomputed whenever synthesis
+moves the cell area by more than a few percent.
+
+A partition holds 29,634 cells of 3,670 um² and two ``fakeram_256x128`` of
+16.72 × 84 um (2,809 um²). At the planned start utilization of 54%, the core
+needs (3,670 + 2,809) / 0.54 = 12,000 um², which a core of 90.45 × 132.84 um
+gives, in a die of 92.61 × 135.00 um. The height is set by the banks, which
+stand flush with the south core edge, one at the west edge (MY) and one at
+the east edge (R0), so that both pin edges face the centre column. Above the
+banks the correlator and arctangents sit near the input pins and the
+derotator fills the centre. Every signal pin is on M5 on the north edge,
+inputs in the west half, outputs in the east half, and the estimate and
+block buses, ``core_clk`` and ``active`` in the middle. The partition routes
+on M1 to M6, and its M6 straps are its supply pins.
+
+The top places the four partitions in a row in R0 under a spine along the
+north edge. Four partitions and three channels of at least 6 um, with the
+core margins, need a die width of 390.96 um, and the 2:1 outline then gives a
+height of 195.48 um. What is left above the partitions is a spine of
+58.3 um, 2.3 um more than the 56 um that the spine traffic needs. The
+channels come to 6.3 um and hold only routing.
+
+The spine carries the symbol traffic east and west, because over the
+partitions the top has only M7, which is vertical. The input bank stands at
+the west end beside the ``sym_in`` pins and the output bank at the east end
+beside the ``sym_out`` pins, each reaching every partition in one cycle. The
+estimation logic, the ring node and the feedback registers sit in the
+middle against the north edge, between the two ``fakeram_256x64`` (16.72 ×
+42 um). Under the SRAMs a corridor of about 14 um is kept free of cells for
+the east-west buses on M2, M4 and M6, since about 660 nets cross the middle
+of the spine and the SRAMs block M1 to M4. Symbol pins are on M4 on the west
+and east edges within the spine, bit 0 at the south end, and the other pins
+on M5 on the north edge. The top routes signals up to M7 and keeps M7 over
+``u_subcarrier2`` and ``u_subcarrier3`` free of top signals for the
+south-edge revision. M8 and M9 carry only the supply mesh.
+
+Clock distribution
+------------------
+
+Each partition builds its register tree behind its root gate. The two banks
+are taken off the tree and clocked from the root buffer through a buffer
+beside each clock pin, so that they lead the registers that feed them. The
+partition's registers see a mean insertion of 267 ps at SS with a spread of
+24 ps (run R1 of the run table). The hierarchy allows 595 ps of insertion and
+100 ps of skew, so the top's tree to the partition clock pins has about
+330 ps and 76 ps left at SS. The top's registers and the partitions' clock
+pins are balanced together, and the monitor SRAMs hang on the top's register
+tree with the same lead as the partition banks.
+
