@@ -69,7 +69,7 @@ SUBCARRIER_GDS ?= $(BUILD)/cpr_subcarrier/final.gds
 GROUP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef
-GROUP_GDS_IN := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SUBCARRIER_GDS))
+GROUP_GDS_IN = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SUBCARRIER_GDS))
 GROUP_ALLOW_EMPTY = $(if $(wildcard $(SUBCARRIER_GDS)),fakeram.*,fakeram.*|cpr_subcarrier)
 
 $(GROUP_DIR)/final.gds: $(GROUP_DIR)/final.odb $(wildcard $(SUBCARRIER_GDS))

@@ -48,6 +48,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "cpr_subcarrier"
 lef = "$views/cpr_subcarrier.lef"
 lib = { slow = "$views/cpr_subcarrier_SS.lib", typical = "$views/cpr_subcarrier_TT.lib", fast = "$views/cpr_subcarrier_FF.lib" }
+gds = "build/cpr_subcarrier/final.gds"
 
 # resets
 [[crossing]]
@@ -93,3 +94,4 @@ reason = "scan flops are swapped at the floorplan and stitched after global plac
 [files]
 synth = "build/cpr_group/synth.v"
 odb = "build/cpr_group/final.odb"
+gds = "build/cpr_group/final.gds"

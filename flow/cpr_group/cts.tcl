@@ -27,10 +27,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
 
 # The symbol inputs are held at zero against the mean register arrival, so
-# every input register misses hold by the clock's on-chip variation. The
-# platform bars the HB delay cells, which are let back in for hold repair
-# only, because they need half the buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# every input register misses hold by the clock's on-chip variation, and
+# takes about two buffers.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
