@@ -97,6 +97,28 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not routed
      - not recorded
      - ``cpr_subcarrier_place.rst``
+   * - R2
+     - 1377adc
+     - cpr_subcarrier
+     - routed, GDS, sign-off
+     - +39.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,980
+     - ``cpr_subcarrier_route.rst``
+   * - T4
+     - 90fcac7
+     - cpr_group
+     - routed, GDS
+     - −54.2
+     - −472.9
+     - −15.8
+     - 0
+     - 0
+     - not recorded
+     - ``cpr_group_route.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -108,3 +130,7 @@ corners, with a register skew of 29.7 ps at SS around a mean insertion of
 307 ps.
 R1 is the first routed partition. Its sign-off run failed every check that
 reads the netlist, because a bank clock tap net shared its buffer's name.
+R2 is the same route with the tap nets renamed. T4 is the top routed on
+clock tree views of the partition and timed on R2's routed views, which is
+why its clock tree no longer meets the skew through the hierarchy (137.9 ps
+at SS) and its setup and hold miss.
