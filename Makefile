@@ -3,7 +3,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all bench xcheck vectors lint signoff-bench early ci clean
+.PHONY: all bench xcheck vectors signoff ci clean
 
 all: cpr_subcarrier-place cpr_group-place
 
@@ -20,6 +20,15 @@ bench:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# every level to GDS, the whole sign-off run of each, and the project's own checks
+signoff: cpr_subcarrier-route cpr_subcarrier-views cpr_group-route
+	status=0; \
+	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier || status=1; \
+	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group || status=1; \
+	$(MAKE) check-scan check-vt check-idle-power CHECK_STAGE=final || status=1; \
+	$(MAKE) check-floorplan xcheck || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
