@@ -99,20 +99,23 @@ First review
      - serious
      - 16 um bump pads with a feed point on every M9 strap under each; drop
        shared 0.5% partition, 2.5% top.
-     - ``signoff ir`` at both levels (not yet run)
+     - ``signoff ir``: partition 0.38% (run R2); top not yet run
    * - DR-13
      - ``active`` against the partition root gate, whose clock is early by
        the insertion delay, leaves −36 to +14 ps at a 35% inside budget.
      - serious
      - ``active`` budgeted 30% outside and 70% inside, driven from the spine
        centre.
-     - partition and top gating checks in placed timing
+     - gating checks in sign-off slack at the partition (run R2) and the
+       top's input gate at +136.2 ps at SS (run T4)
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF.
      - minor
      - The offset is set at the fast corner, at least 60 ps there.
-     - hold at FF on the SRAM pins (clock tree stage, not yet built)
+     - hold at FF on the SRAM pins: the partition banks lead by 49 ps at FF,
+       under the 60 ps asked, and hold repair covers them (sign-off hold
+       +4.2 ps, run R2); the monitor SRAMs lead by 80 ps (run T4)
    * - DR-15
      - The last pilot reaches the partition register one cycle later than the
        table counts.

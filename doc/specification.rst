@@ -525,7 +525,7 @@ Each partition builds its register tree behind its root gate. The two banks
 are taken off the tree and clocked from the root buffer through a buffer
 beside each clock pin, so that they lead the registers that feed them. The
 partition's registers see a mean insertion of 267 ps at SS with a spread of
-24 ps (run R1 of the run table). The hierarchy allows 595 ps of insertion and
+24 ps (run R2 of the run table). The hierarchy allows 595 ps of insertion and
 100 ps of skew, so the top's tree to the partition clock pins has about
 330 ps and 76 ps left at SS. The top's registers and the partitions' clock
 pins are balanced together, and the monitor SRAMs hang on the top's register

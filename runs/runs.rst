@@ -100,7 +100,7 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
    * - R2
      - 1377adc
      - cpr_subcarrier
-     - routed, GDS, sign-off
+     - routed, GDS, SIGNOFF PASS
      - +39.4
      - 0
      - +4.2

@@ -20,8 +20,9 @@ partitions in a row below it. The routed levels are in
 ## Status
 
 The design is **not signed off**. The partition `cpr_subcarrier` is routed,
-streamed to GDS and passes every check of its whole sign-off run (run R2 of
-`runs/runs.rst`, commit 1377adc; see below for the verdict). The top
+streamed to GDS and signed off: its whole run gave `SIGNOFF PASS
+cpr_subcarrier: 28 passed` on the database of run R2 of `runs/runs.rst`
+(flow at commit 1377adc, run at commit 19715dd). The top
 `cpr_group` is routed to zero violations and streamed to GDS with the
 partition's GDS merged (run T4, commit 90fcac7), but it misses setup, hold,
 clock slew and the skew through the hierarchy, and its whole sign-off run has
