@@ -187,6 +187,30 @@ balance can meet them. Hold repair added 1,468 buffers, 0.4% of the area.
 The trial then routed without a violation in 35 minutes, and fill stopped with ``DPL-0050 No fillers found for RVTN``, because the
 rows are split by threshold voltage. Fillers of all three are now given.
 
+Sign-off checks
+---------------
+
+Sign-off ran on this database and the merged GDS with every check but the
+function checks at the top, gate simulation, equivalence, power and IR
+(``signoff run signoff/cpr_group.toml --only lock,design,bench,size,structure,
+crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,goals``):
+
+.. code-block:: none
+
+   PASS  routing      6 of 6 items passed, 678 s
+   PASS  lvs          7 of 7 items passed, 1202 s
+   PASS  drc          3 of 3 items passed, 2784 s
+   FAIL  slack        35 of 42 items passed, 222 s
+   FAIL  clocks       14 of 16 items passed, 543 s
+   FAIL  electrical   7 of 13 items passed, 222 s
+   SIGNOFF FAIL cpr_group (not signed off): 18 passed; failed: slack, clocks, electrical
+
+The clock slew miss is 147.1 ps at TT on 49 of 2,370 register clock pins,
+the configuration copy registers at the end of a long branch. The slew misses
+(43 pins at SS, worst 0.473 ns) are on the reset and enable nets of the same
+fan-out as the worst setup path.
+
 Not checked
 -----------
 

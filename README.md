@@ -24,9 +24,10 @@ streamed to GDS and signed off: its whole run gave `SIGNOFF PASS
 cpr_subcarrier: 28 passed` on the database of run R2 of `runs/runs.rst`
 (flow at commit 1377adc, run at commit 19715dd). The top
 `cpr_group` is routed to zero violations and streamed to GDS with the
-partition's GDS merged (run T4, commit 90fcac7), but it misses setup, hold,
-clock slew and the skew through the hierarchy, and its whole sign-off run has
-not been made. `signoff/pending` lists every known miss with its figure.
+partition's GDS merged (run T4, commit 90fcac7). Its sign-off run without
+the function, equivalence, power and IR checks passed 18 checks, DRC and LVS
+among them, and failed slack, clocks and electrical. It also misses the skew
+through the hierarchy, and its whole sign-off run has not been made. `signoff/pending` lists every known miss with its figure.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
