@@ -27,7 +27,7 @@ define group_stage
 endef
 
 .PHONY: cpr_group-synth cpr_group-floorplan cpr_group-place cpr_group-groute cpr_group-pictures cpr_group-report check-floorplan
-.PHONY: cpr_group-cts cpr_group-route cpr_group-clocks cpr_group-route-report
+.PHONY: cpr_group-cts cpr_group-route cpr_group-route-report
 
 cpr_group-synth: $(GROUP_DIR)/synth.v
 cpr_group-floorplan: $(GROUP_DIR)/pdn.odb
@@ -37,31 +37,41 @@ cpr_group-pictures: runs/cpr_group_placed.png
 cpr_group-cts: $(GROUP_DIR)/cts.odb
 cpr_group-route: $(GROUP_DIR)/final.gds
 
-$(GROUP_DIR)/synth.v: $(GROUP_RTL) flow/cpr_group/config.mk $(GROUP_VIEWS)
+# Each stage runs again when the content of its inputs changes: the stamp
+# holds a hash of the previous stage's result, the scripts, the settings and
+# the partition views, and is rewritten only when that hash changes.
+GROUP_STAMP = sh flow/scripts/stamp.sh
+GROUP_STAGE_INPUTS = $(GROUP_COMMON) $(GROUP_VIEWS)
+
+$(GROUP_DIR)/stamps/synth: $(GROUP_VIEWS) FORCE
+	@$(GROUP_STAMP) $@ "$(GROUP_DONT_USE)" $(GROUP_RTL) flow/cpr_group/config.mk \
+	  $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib
+
+$(GROUP_DIR)/synth.v: $(GROUP_DIR)/stamps/synth
 	mkdir -p $(GROUP_DIR)
+	rm -rf $(GROUP_ORFS)
 	$(GROUP_ORFS_MAKE) $(GROUP_RESULTS)/1_2_yosys.v
 	cp $(GROUP_RESULTS)/1_2_yosys.v $@
 
-$(GROUP_DIR)/floorplan.odb: $(GROUP_DIR)/synth.v $(GROUP_VIEWS) flow/cpr_group/floorplan.tcl flow/cpr_group/scan.tcl $(GROUP_COMMON)
-	$(call group_stage,floorplan)
+# group_stamped_stage(result, previous result, script, other scripts)
+define group_stamped_stage
+$(GROUP_DIR)/stamps/$(1): $(2) $(GROUP_VIEWS) FORCE
+	@$$(GROUP_STAMP) $$@ "" $(2) flow/cpr_group/$(3).tcl $(4) $$(GROUP_STAGE_INPUTS)
 
-$(GROUP_DIR)/pdn.odb: $(GROUP_DIR)/floorplan.odb flow/cpr_group/pdn.tcl
-	$(call group_stage,pdn)
+$(GROUP_DIR)/$(1).odb: $(GROUP_DIR)/stamps/$(1)
+	$$(call group_stage,$(3))
+endef
 
-$(GROUP_DIR)/placed.odb: $(GROUP_DIR)/pdn.odb flow/cpr_group/place.tcl flow/cpr_group/scan.tcl
-	$(call group_stage,place)
+$(eval $(call group_stamped_stage,floorplan,$(GROUP_DIR)/synth.v,floorplan,flow/cpr_group/scan.tcl))
+$(eval $(call group_stamped_stage,pdn,$(GROUP_DIR)/floorplan.odb,pdn))
+$(eval $(call group_stamped_stage,placed,$(GROUP_DIR)/pdn.odb,place,flow/cpr_group/scan.tcl))
+$(eval $(call group_stamped_stage,groute,$(GROUP_DIR)/placed.odb,groute))
+$(eval $(call group_stamped_stage,tree,$(GROUP_DIR)/placed.odb,tree))
+$(eval $(call group_stamped_stage,cts,$(GROUP_DIR)/tree.odb,cts))
+$(eval $(call group_stamped_stage,routed,$(GROUP_DIR)/cts.odb,route))
+$(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.odb,eco))
 
-$(GROUP_DIR)/groute.odb: $(GROUP_DIR)/placed.odb flow/cpr_group/groute.tcl
-	$(call group_stage,groute)
-
-$(GROUP_DIR)/tree.odb: $(GROUP_DIR)/placed.odb flow/cpr_group/tree.tcl $(GROUP_VIEWS)
-	$(call group_stage,tree)
-
-$(GROUP_DIR)/cts.odb: $(GROUP_DIR)/tree.odb flow/cpr_group/cts.tcl
-	$(call group_stage,cts)
-
-$(GROUP_DIR)/final.odb: $(GROUP_DIR)/cts.odb flow/cpr_group/route.tcl
-	$(call group_stage,route)
+$(GROUP_DIR)/final.def $(GROUP_DIR)/final.v $(GROUP_DIR)/final.spef: $(GROUP_DIR)/final.odb ;
 
 # GDS, with the partitions as empty abstracts until their own GDS exists
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -72,24 +82,16 @@ GROUP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GROUP_GDS_IN = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SUBCARRIER_GDS))
 GROUP_ALLOW_EMPTY = $(if $(wildcard $(SUBCARRIER_GDS)),fakeram.*,fakeram.*|cpr_subcarrier)
 
-$(GROUP_DIR)/final.gds: $(GROUP_DIR)/final.odb $(wildcard $(SUBCARRIER_GDS))
+$(GROUP_DIR)/stamps/gds: $(GROUP_DIR)/final.def FORCE
+	@$(GROUP_STAMP) $@ "" $(GROUP_DIR)/final.def $(wildcard $(SUBCARRIER_GDS))
+
+$(GROUP_DIR)/final.gds: $(GROUP_DIR)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(GROUP_DIR)/klayout.lyt --lef-files $(GROUP_LEFS) --reference-dir $(GROUP_DIR)
 	GDS_ALLOW_EMPTY='$(GROUP_ALLOW_EMPTY)' klayout -zz -rd design_name=cpr_group \
 	  -rd in_def=$(GROUP_DIR)/final.def -rd in_files="$(GROUP_GDS_IN)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(GROUP_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(GROUP_DIR)/gds.log 2>&1 || (tail -n 20 $(GROUP_DIR)/gds.log; exit 1)
-
-# skew and insertion delay through the hierarchy, at the slow and fast corners
-CLOCK_DB ?= $(GROUP_DIR)/cts.odb
-CLOCK_SPEF ?=
-cpr_group-clocks: $(CLOCK_DB)
-	for corner in SS FF; do \
-	  CORNER=$$corner TOP_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_hierarchy.tcl \
-	    > $(GROUP_DIR)/clocks_$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(corner|top|u_|skew|insertion|sram|port|FAIL)' $(GROUP_DIR)/clocks_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
 
 runs/cpr_group_placed.png: $(GROUP_DIR)/groute.odb flow/cpr_group/pictures.tcl flow/cpr_group/picture.tcl
 	$(call group_stage,pictures)

@@ -23,7 +23,6 @@ module cpr_group (
 
   logic         core_sync_rst_n;
   logic         core_rst;
-  logic         core_rst_delayed;
   logic         core_reset_hold;
   logic         ring_sync_rst_n;
   logic         ring_rst;
@@ -92,14 +91,16 @@ module cpr_group (
     .sync_rst_n  (core_sync_rst_n)
   );
 
+  // The top logic takes core_rst directly, so the gates stay open for one
+  // cycle past its release, long enough for every gated register to settle:
+  // core_reset_hold is core_rst or'ed with core_rst one cycle late. It has a
+  // register of its own, because the gate enables it drives are timed
+  // against the gates' early clocks, and core_rst, which fans out to every
+  // top register, arrived 54 ps late at the datapath gate at SS.
   always_ff @(posedge core_clk) begin
     core_rst <= ~core_sync_rst_n;
-    core_rst_delayed <= core_rst;
+    core_reset_hold <= ~core_sync_rst_n | core_rst;
   end
-
-  // the top logic takes core_rst directly, so one cycle past its release
-  // keeps the gates open long enough for every gated register to settle.
-  assign core_reset_hold = core_rst | core_rst_delayed;
 
   // ring reset
   cpr_reset_sync u_ring_reset_sync (

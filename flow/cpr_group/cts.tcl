@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# slew and load with the tree in place: in run T4 the reset tree, sized at
+# placement, reached 0.47 ns of slew at SS once routed
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
 
 # The symbol inputs are held at zero against the mean register arrival, so

@@ -1,12 +1,39 @@
 source flow/cpr_group/settings.tcl
 load_stage cts
 set_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set ::clock_tree_built 1
+read_sdc constraints/cpr_group/flow.sdc
 set_propagated_clock [all_clocks]
 
 # M7 over u_subcarrier2 and u_subcarrier3 keeps the obstruction from the
 # power grid stage, so no top signal is routed there
 global_route -congestion_iterations 50 \
   -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Repair on the global routes: run T4 had none here, and lost 59 ps of
+# setup and the slew limit on the reset and enable nets between the tree
+# and the routed database.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set file [open $build_dir/route_drc.rpt]
@@ -22,26 +49,3 @@ if {$violations > 0} {
 check_antennas -report_file $build_dir/route_antennas.rpt
 
 save_stage routed
-
-# Fillers only, because decaps added after routing can break spacing to
-# wires. Each threshold voltage needs its own, since the rows are split by
-# implant.
-filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-global_connect
-check_placement
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
-save_stage final
-write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area

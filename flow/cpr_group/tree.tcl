@@ -32,6 +32,52 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder can leave a leaf driver far from its cluster: in run T4 one
+# sat 40 um from its 14 configuration registers, whose clock slew was then
+# 147 ps at TT. Each clock buffer that drives registers only is moved to the
+# centre of its loads when it lies more than 10 um from it.
+set moved_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+    incr count
+  }
+  if {!$leaf || $count == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > [ord::microns_to_dbu 10.0]} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_leaves
+  }
+}
+puts "leaf clock buffers moved to their registers: $moved_leaves"
+detailed_placement
 estimate_parasitics -placement
 
 # hand balance at the slow corner, on the latency midway between early and late
