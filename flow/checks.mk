@@ -20,3 +20,16 @@ check-vt:
 # standard-cell power of the unassigned group against the workload
 check-idle-power:
 	bash scripts/idle_power.sh $(CHECK_GROUP_DB) $(CHECK_SUBCARRIER_DB)
+
+# flat timing and the core clock through the hierarchy, on the routed netlists of both levels
+TOP_NETLIST ?= $(BUILD)/cpr_group/final.v
+TOP_SPEF ?= $(BUILD)/cpr_group/final.spef
+FLAT_CHECK = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) bash scripts/flat_timing.sh
+
+.PHONY: check-flat-timing check-clocks
+
+check-flat-timing:
+	$(FLAT_CHECK) timing
+
+check-clocks:
+	$(FLAT_CHECK) clocks

@@ -1,10 +1,8 @@
-source flow/cpr_group/settings.tcl
+source scripts/flat_design.tcl
 
-set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/cpr_group/cts.odb"}]
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set skew_limit 100.0
 set insertion_limit 595.0
-set sram_offset_min 60.0
+set sram_lead_min 60.0
 
 set failed 0
 proc verdict {name value limit ok} {
@@ -12,129 +10,96 @@ proc verdict {name value limit ok} {
   if {!$ok} {
     incr failed
   }
-  puts [format "%-14s %8.1f ps  limit %6.1f  %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
+  puts [format "%-16s %8.1f ps  limit %6.1f  %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
 }
 
-# one corner a session, so that no view mixes corners
-set view $views_dir/cpr_subcarrier_$corner.lib
-foreach file [list $top_db $view] {
-  if {![file exists $file]} {
-    puts "FAIL $file does not exist"
-    exit 1
-  }
-}
-foreach file [kit_libs $corner] {
-  read_liberty $file
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $view
-read_db $top_db
-set ::clock_tree_built 1
-read_sdc constraints/cpr_group/func.sdc
-set_propagated_clock [all_clocks]
-set_parasitics
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
-
-# A view written before the partition had a tree gives zero for the
-# earliest register, and is refused.
-lassign [view_tree $view] tree_min tree_max
-if {$tree_min <= 0.0 || $tree_max < $tree_min} {
-  puts "FAIL $view has no clock tree (earliest register $tree_min ps, latest $tree_max ps)"
-  exit 1
-}
-
-# latency of a clock pin, midway between the early and the late arrival
+# The latency of a clock pin is taken midway between its early and late
+# arrival, so that the 5% derates on both sides cancel.
 proc latency {pin} {
-  if {![llength [get_property $pin clocks]]} {
-    puts "FAIL [get_full_name $pin] is not reached by a clock"
-    exit 1
-  }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   return [expr {($early + $late) / 2.0}]
 }
 
-proc spread {values} {
+proc summary {values} {
   set sorted [lsort -real $values]
-  return [list [lindex $sorted 0] [lindex $sorted end]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] [lindex $sorted end] $mean]
 }
 
-# top registers, clock gates and macros left out
-set block [ord::get_db_block]
-set top_latencies {}
+# Register clock pins of every level. The SRAMs are edge-triggered too, but
+# are clocked early on purpose and are measured apart below.
 set latency_of [dict create]
-foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master] || $master in {cpr_subcarrier fakeram_256x64}} {
+set level_latencies [dict create]
+set srams {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram_* [get_property $cell ref_name]]} {
+    lappend srams $cell
     continue
   }
+  set name [get_full_name $cell]
   set value [latency $pin]
-  lappend top_latencies $value
-  dict set latency_of [get_full_name [get_cells -of_objects $pin]] $value
+  dict set latency_of $name $value
+  set level [expr {[regexp {^(u_subcarrier\d+)/} $name -> partition] ? $partition : "top"}]
+  dict lappend level_latencies $level $value
 }
-lassign [spread $top_latencies] top_min top_max
-set mean [expr {[tcl::mathop::+ {*}$top_latencies] / [llength $top_latencies]}]
-puts [format "corner %s, %s, partition tree %.1f to %.1f ps from its view" $corner [file tail $top_db] $tree_min $tree_max]
-puts [format "%-32s %6d registers  %7.1f to %7.1f ps, mean %.1f" "top" [llength $top_latencies] $top_min $top_max $mean]
-
-set all_min $top_min
-set all_max $top_max
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpr_subcarrier"} {
-    continue
-  }
-  set name [$inst getName]
-  set pin_latency [latency [get_pins $name/core_clk]]
-  set first [expr {$pin_latency + $tree_min}]
-  set last [expr {$pin_latency + $tree_max}]
-  puts [format "%-32s pin %7.1f ps  registers %7.1f to %7.1f ps" $name $pin_latency $first $last]
-  set all_min [expr {min($all_min, $first)}]
-  set all_max [expr {max($all_max, $last)}]
+if {![dict size $latency_of]} {
+  fail "no register is clocked by core_clk"
 }
 
-# The SRAMs are clocked ahead of the registers that feed them, and are kept
-# out of the register skew.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
-  }
-  set name [$inst getName]
+set all_latencies [dict values $latency_of]
+lassign [summary $all_latencies] all_min all_max all_mean
+puts [format "corner %s, mode %s, latency midway between early and late arrival" $corner $mode]
+puts [format "%-16s %6s %9s %9s %9s" level registers min max mean]
+foreach level [lsort [dict keys $level_latencies]] {
+  lassign [summary [dict get $level_latencies $level]] low high mean
+  puts [format "%-16s %6d %9.1f %9.1f %9.1f" $level [llength [dict get $level_latencies $level]] $low $high $mean]
+}
+puts [format "%-16s %6d %9.1f %9.1f %9.1f" all [llength $all_latencies] $all_min $all_max $all_mean]
+
+# left out of the register figures
+set ring_registers [llength [all_registers -clock ring_clk -clock_pins]]
+set clock_gates [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]]
+set latches [llength [all_registers -level_sensitive -clock_pins]]
+puts "excluded: $ring_registers ring_clk registers (own domain), $clock_gates clock gates (tree cells, not sinks),"
+puts "  $latches latches, [llength $srams] SRAM clock pins (clocked early on purpose, listed below)"
+
+# Each SRAM must lead the registers that feed it, which all sit at its own
+# level, so that its 50 ps hold requirement is met at every corner.
+foreach sram $srams {
+  set name [get_full_name $sram]
   set sram_latency [latency [get_pins $name/clk]]
-  set feeding {}
   set inputs {}
   foreach pin [get_pins $name/* -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] ne "clk"} {
       lappend inputs $pin
     }
   }
+  set feeding {}
   foreach start [get_fanin -to $inputs -startpoints_only -flat] {
     set owner [get_cells -quiet -of_objects $start]
     if {$owner ne "" && [dict exists $latency_of [get_full_name $owner]]} {
-      set owner [get_full_name $owner]
-      lappend feeding [dict get $latency_of $owner]
+      lappend feeding [dict get $latency_of [get_full_name $owner]]
     }
   }
-  set feeding [lsort -unique -real $feeding]
   if {![llength $feeding]} {
-    puts "FAIL $name has no register in its fan-in"
-    exit 1
+    fail "$name has no register in its fan-in"
   }
-  lassign [spread $feeding] feed_min feed_max
-  set offset [expr {$feed_min - $sram_latency}]
-  puts [format "%-32s clk %7.1f ps  feeding registers %7.1f to %7.1f ps" $name $sram_latency $feed_min $feed_max]
+  lassign [summary $feeding] feed_min feed_max
+  set lead [expr {$feed_min - $sram_latency}]
+  puts [format "%-44s clk %7.1f ps, %4d feeding registers %7.1f to %7.1f ps" $name $sram_latency [llength $feeding] $feed_min $feed_max]
   if {$corner eq "FF"} {
-    verdict "sram_offset" $offset $sram_offset_min [expr {$offset >= $sram_offset_min}]
+    verdict "  sram_lead" $lead $sram_lead_min [expr {$lead >= $sram_lead_min}]
   } else {
-    puts [format "%-14s %8.1f ps" "sram_offset" $offset]
+    puts [format "%-16s %8.1f ps" "  sram_lead" $lead]
   }
 }
 
-# registers on the symbol and feedback ports, against the mean of all top registers
-set port_offset 0.0
+# registers on the symbol and feedback ports, against the mean of all
+# registers and against the mean of the top's own
+lassign [summary [dict get $level_latencies top]] top_min top_max top_mean
+set port_registers [dict create]
 foreach port [get_ports {sym_in_* sym_out_* fb_*}] {
   if {[get_property $port direction] eq "input"} {
     set registers [get_fanout -from $port -endpoints_only -flat]
@@ -144,11 +109,14 @@ foreach port [get_ports {sym_in_* sym_out_* fb_*}] {
   foreach pin $registers {
     set owner [get_cells -quiet -of_objects $pin]
     if {$owner ne "" && [dict exists $latency_of [get_full_name $owner]]} {
-      set port_offset [expr {max($port_offset, abs([dict get $latency_of [get_full_name $owner]] - $mean))}]
+      dict set port_registers [get_full_name $owner] [dict get $latency_of [get_full_name $owner]]
     }
   }
 }
-puts [format "%-14s %8.1f ps from the mean" "port_registers" $port_offset]
+lassign [summary [dict values $port_registers]] port_min port_max
+puts [format "%-16s %6d %9.1f %9.1f, at most %.1f ps from the mean of all registers, %.1f ps from the top's" \
+  "port registers" [dict size $port_registers] $port_min $port_max \
+  [expr {max($port_max - $all_mean, $all_mean - $port_min)}] [expr {max($port_max - $top_mean, $top_mean - $port_min)}]]
 
 verdict "skew" [expr {$all_max - $all_min}] $skew_limit [expr {$all_max - $all_min <= $skew_limit}]
 verdict "insertion" $all_max $insertion_limit [expr {$all_max <= $insertion_limit}]
