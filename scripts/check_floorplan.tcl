@@ -2,6 +2,7 @@ set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/cpr_grou
 set top_config [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) : "flow/cpr_group/config.mk"}]
 set partition_db [expr {[info exists ::env(PARTITION_DB)] ? $::env(PARTITION_DB) : "build/cpr_subcarrier/placed.odb"}]
 set partition_config [expr {[info exists ::env(PARTITION_CONFIG)] ? $::env(PARTITION_CONFIG) : "flow/cpr_subcarrier/config.mk"}]
+source scripts/scan_trace.tcl
 
 set passed 0
 set failed 0
@@ -117,40 +118,6 @@ proc check_side {level block pattern edge layers} {
     [expr {$count == 0 ? "no pin matches" : "$count on the $edge edge, [llength $bad] elsewhere [lrange $bad 0 3]"}]
 }
 
-# the flop behind a scan element: follows buffers and inverters from a net
-# to every scan input it reaches
-proc scan_sinks {net depth} {
-  set found {}
-  if {$net eq "NULL" || $depth > 8} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      lappend found $iterm
-    } elseif {[string match scan_in* $pin] && [[$inst getMaster] isBlock]} {
-      lappend found $iterm
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend found {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found $bterm
-    }
-  }
-  return $found
-}
-
 # the bterm where a net ends through buffers, or ""
 proc clock_source {net} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -194,12 +161,12 @@ proc trace_chains {block chains} {
     set end "open"
     set seen {}
     while {1} {
-      set sinks [scan_sinks $net 0]
+      set sinks [scan_sinks $net]
       if {[llength $sinks] != 1} {
         set end [expr {[llength $sinks] ? "forks into [llength $sinks]" : "open"}]
         break
       }
-      set sink [lindex $sinks 0]
+      set sink [lindex $sinks 0 0]
       if {[string match *dbBTerm* $sink]} {
         set end [$sink getName]
         break

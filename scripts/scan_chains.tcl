@@ -15,37 +15,7 @@ if {[info exists ::env(PARTITION_TABLE)]} {
   close $file
 }
 
-# scan inputs reached from a net through buffers and inverters, each with the
-# number of inverters on the way
-proc scan_sinks {net inversions depth} {
-  set found {}
-  if {$net eq "NULL" || $depth > 12} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend found [list $iterm $inversions]
-    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-      lappend found [list $iterm $inversions]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      lappend found {*}[scan_sinks [[$inst findITerm Y] getNet] $inversions [expr {$depth + 1}]]
-    } elseif {[regexp {^INV} $master]} {
-      lappend found {*}[scan_sinks [[$inst findITerm Y] getNet] [expr {$inversions + 1}] [expr {$depth + 1}]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list $bterm $inversions]
-    }
-  }
-  return $found
-}
+source scripts/scan_trace.tcl
 
 set table [open $::env(TABLE) w]
 set report [open $::env(REPORT) w]
@@ -59,7 +29,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set inversions 0
   set through {}
   while {1} {
-    set sinks [scan_sinks $net 0 0]
+    set sinks [scan_sinks $net]
     if {[llength $sinks] != 1} {
       if {[llength $sinks]} {
         set end "a fork into [llength $sinks] scan inputs"
