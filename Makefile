@@ -27,6 +27,7 @@ signoff: cpr_subcarrier-route cpr_subcarrier-views cpr_group-route
 	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier || status=1; \
 	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group || status=1; \
 	$(MAKE) check-scan check-vt check-idle-power CHECK_STAGE=final || status=1; \
+	$(MAKE) check-flat-timing check-clocks || status=1; \
 	$(MAKE) check-floorplan xcheck || status=1; \
 	exit $$status
 

@@ -69,7 +69,13 @@ $(eval $(call group_stamped_stage,groute,$(GROUP_DIR)/placed.odb,groute))
 $(eval $(call group_stamped_stage,tree,$(GROUP_DIR)/placed.odb,tree))
 $(eval $(call group_stamped_stage,cts,$(GROUP_DIR)/tree.odb,cts))
 $(eval $(call group_stamped_stage,routed,$(GROUP_DIR)/cts.odb,route))
-$(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.odb,eco))
+$(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.spef,eco))
+
+$(GROUP_DIR)/stamps/routed_spef: $(GROUP_DIR)/routed.odb FORCE
+	@$(GROUP_STAMP) $@ "" $(GROUP_DIR)/routed.odb flow/cpr_group/extract.tcl flow/cpr_group/settings.tcl
+
+$(GROUP_DIR)/routed.spef: $(GROUP_DIR)/stamps/routed_spef
+	$(call group_stage,extract)
 
 $(GROUP_DIR)/final.def $(GROUP_DIR)/final.v $(GROUP_DIR)/final.spef: $(GROUP_DIR)/final.odb ;
 

@@ -10,15 +10,6 @@ read_sdc constraints/cpr_group/flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc extract {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
-}
-
 proc cell_state {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -27,7 +18,9 @@ proc cell_state {} {
   return $state
 }
 
-extract eco_before
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/routed.spef
+}
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
@@ -104,7 +97,11 @@ check_placement
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
-extract final
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 puts "after the ECO:"
 report_worst_slack -max
 report_worst_slack -min
