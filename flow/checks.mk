@@ -3,6 +3,12 @@ CHECK_STAGE ?= placed
 CHECK_SUBCARRIER_DB ?= $(BUILD)/cpr_subcarrier/$(CHECK_STAGE).odb
 CHECK_GROUP_DB ?= $(BUILD)/cpr_group/$(CHECK_STAGE).odb
 
+# extracted parasitics of the routed databases, one extraction serving every corner
+ifeq ($(CHECK_STAGE),final)
+CHECK_GROUP_SPEF ?= $(BUILD)/cpr_group/final.spef
+CHECK_SUBCARRIER_SPEF ?= $(BUILD)/cpr_subcarrier/views/cpr_subcarrier_TT.spef
+endif
+
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 1
 
 .PHONY: check-scan check-vt check-idle-power
@@ -19,7 +25,8 @@ check-vt:
 
 # standard-cell power of the unassigned group against the workload
 check-idle-power:
-	bash scripts/idle_power.sh $(CHECK_GROUP_DB) $(CHECK_SUBCARRIER_DB)
+	bash scripts/idle_power.sh $(if $(CHECK_GROUP_SPEF)$(CHECK_SUBCARRIER_SPEF),-s "$(CHECK_GROUP_SPEF)" -p "$(CHECK_SUBCARRIER_SPEF)") \
+	  $(CHECK_GROUP_DB) $(CHECK_SUBCARRIER_DB)
 
 # flat timing and the core clock through the hierarchy, on the routed netlists of both levels
 TOP_NETLIST ?= $(BUILD)/cpr_group/final.v

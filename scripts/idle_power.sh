@@ -2,29 +2,36 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [-i IDLE_PLUSARG] GROUP_DB PARTITION_DB" >&2
+  echo "usage: $0 [-i IDLE_PLUSARG] [-s GROUP_SPEF -p PARTITION_SPEF] GROUP_DB PARTITION_DB" >&2
   exit 2
 }
 
 idle_plusargs=()
-while getopts "i:" option; do
+group_spef=""
+partition_spef=""
+while getopts "i:s:p:" option; do
   case $option in
     i) idle_plusargs+=("$OPTARG") ;;
+    s) group_spef=$OPTARG ;;
+    p) partition_spef=$OPTARG ;;
     *) usage ;;
   esac
 done
 shift $((OPTIND - 1))
 [ $# -eq 2 ] || usage
+if [ -n "$group_spef$partition_spef" ] && { [ -z "$group_spef" ] || [ -z "$partition_spef" ]; }; then
+  usage
+fi
 group_db=$1
 partition_db=$2
 limit_pct=${IDLE_LIMIT_PCT:-15}
-for file in "$group_db" "$partition_db"; do
+for file in "$group_db" "$partition_db" $group_spef $partition_spef; do
   [ -f "$file" ] || { echo "FAIL idle power: $file does not exist" >&2; exit 1; }
 done
 
-out=build/dft/power
+out=${POWER_DIR:-build/dft/power}
 mkdir -p "$out"
-rm -f "$out"/*.saif "$out"/*.log "$out"/*.txt
+rm -f "$out"/*.saif "$out"/*.log "$out"/*.txt "$out"/*.spef
 fail() {
   echo "FAIL idle power: $*" >&2
   exit 1
@@ -45,15 +52,30 @@ DB=$partition_db NETLIST=$out/cpr_subcarrier.v.new openroad_run partition_netlis
 DB=$group_db NETLIST=$out/cpr_group.v.new CELLS=$out/cells.v.new openroad_run netlist scripts/sim_netlist.tcl
 replace "$out/cpr_subcarrier.v" "$out/cpr_group.v" "$out/cells.v"
 
-# parasitics of both levels
-DB=$partition_db SPEF=$out/cpr_subcarrier.spef openroad_run partition_parasitics scripts/power_parasitics.tcl
-DB=$group_db SPEF=$out/cpr_group.spef openroad_run parasitics scripts/power_parasitics.tcl
-grep -h '^parasitics' "$out/partition_parasitics.log" "$out/parasitics.log"
-
 # Cell and net names in the databases hold the divider, and in the flat
 # netlist they are escaped identifiers. The parasitics are escaped to match,
 # or OpenSTA takes each name for a path through the hierarchy.
-sed -i '/^\*DIVIDER/!s#/#\\/#g' "$out/cpr_subcarrier.spef" "$out/cpr_group.spef"
+escape() {
+  sed '/^\*DIVIDER/!s#/#\\/#g' "$1" >"$2"
+}
+
+# Routed databases are read with the flow's own extraction and the clocks
+# propagated through the built trees. Placed ones get parasitics estimated
+# from placement and ideal clocks.
+if [ -n "$group_spef" ]; then
+  escape "$partition_spef" "$out/cpr_subcarrier.spef"
+  escape "$group_spef" "$out/cpr_group.spef"
+  clocks=propagated
+  parasitics="extracted ($group_spef, $partition_spef)"
+else
+  DB=$partition_db SPEF=$out/estimated.spef openroad_run partition_parasitics scripts/power_parasitics.tcl
+  escape "$out/estimated.spef" "$out/cpr_subcarrier.spef"
+  DB=$group_db SPEF=$out/estimated.spef openroad_run parasitics scripts/power_parasitics.tcl
+  escape "$out/estimated.spef" "$out/cpr_group.spef"
+  rm "$out/estimated.spef"
+  clocks=ideal
+  parasitics="estimated from placement"
+fi
 
 # One copy of the partition model serves all four instances, which cuts the
 # build time. The trace declarations are built without optimization, since
@@ -82,17 +104,23 @@ for edge in start end; do
 done
 tclsh scripts/saif_window.tcl "$out/to_start.saif" "$out/to_end.saif" "$out/window.saif" power_tb
 
-# standard-cell power at the typical corner, one session a run
+# Standard-cell power at the typical corner, one session a run. IDLE_SCOPE
+# can name the busy copy as the idle one, which must fail.
 for run in workload idle; do
-  OUT=$out RUN=$run ACTIVITY=$out/window.saif SCOPE=power_tb/$run/dut \
+  scope=power_tb/$run/dut
+  [ "$run" = idle ] && scope=${IDLE_SCOPE:-$scope}
+  OUT=$out RUN=$run CLOCKS=$clocks ACTIVITY=$out/window.saif SCOPE=$scope \
     sta -no_init -no_splash -threads 1 -exit scripts/idle_power.tcl >"$out/sta_$run.log" 2>&1 \
     || { tail -n 20 "$out/sta_$run.log"; fail "power analysis of the $run run stopped"; }
-  grep -A3 '^Annotated' "$out/sta_$run.log" | head -4
+  grep -E -A2 '^Annotated' "$out/sta_$run.log" | head -3
+  grep -E '^(clock pins|POWER)' "$out/sta_$run.log"
 done
 
 full=$(awk '/^POWER workload/ {print $8}' "$out/sta_workload.log")
 idle=$(awk '/^POWER idle/ {print $8}' "$out/sta_idle.log")
 [ -n "$full" ] && [ -n "$idle" ] || fail "no power figure"
+echo "TT corner, $clocks clocks, parasitics $parasitics"
+echo "estimate: the SRAM models are typical only, and SRAM power is left out of both figures"
 awk -v full="$full" -v idle="$idle" -v limit="$limit_pct" -v start="$load_start" -v end="$load_end" 'BEGIN {
   ratio = 100 * idle / full
   printf "full load %.3f mW (workload, %d to %d ns), idle %.3f mW, idle %.1f%% of full load, limit %s%%\n",

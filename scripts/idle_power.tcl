@@ -16,6 +16,9 @@ read_verilog $out/cpr_subcarrier.v
 read_verilog $out/cpr_group.v
 link_design cpr_group
 read_sdc constraints/cpr_group/func.sdc
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 read_spef $out/cpr_group.spef
 foreach index {0 1 2 3} {
@@ -27,6 +30,16 @@ report_parasitic_annotation
 read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
 report_activity_annotation
 report_power > $out/power_$::env(RUN).txt
+
+# A clock pin that the dump missed is taken to toggle every cycle, which
+# would count a closed gate's branch as running.
+set unannotated 0
+foreach pin [get_pins -hierarchical *] {
+  if {[lindex [get_property $pin activity] 2] eq "clock"} {
+    incr unannotated
+  }
+}
+puts "clock pins at the clock's own rate, without simulated activity: $unannotated"
 
 # standard cells are every group but the SRAMs
 set file [open $out/power_$::env(RUN).txt]

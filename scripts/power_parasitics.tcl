@@ -12,20 +12,13 @@ foreach file [glob $lib_dir/fakeram_256x*.lib] {
 read_db $::env(DB)
 source $platform/setRC.tcl
 
-# extracted once routed, estimated from placement before
-set routed 0
+# A routed database is read with the extraction that the flow wrote for it,
+# so that power and timing see the same wires.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
+    puts "$::env(DB) is routed: give its extracted SPEF"
+    exit 1
   }
 }
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $::env(SPEF)
-  puts "parasitics: extracted from routing"
-} else {
-  estimate_parasitics -placement -spef_file $::env(SPEF)
-  puts "parasitics: estimated from placement"
-}
+estimate_parasitics -placement -spef_file $::env(SPEF)
+puts "parasitics: estimated from placement"
