@@ -29,7 +29,45 @@ report_check_types -max_slew -max_capacitance -violators
 
 set before [cell_state]
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+
+# clock branches stretched across the spine
+# The builder stood its level-4 buffers in one column, up to 40 um from their
+# registers, and the monitor gate sits 60 um from its delay chain, so in run
+# T5 25 register clock pins saw up to 89.6 ps of slew at TT against 60. The
+# slow corner reads about 3% more on these wire-bound nets. The loads over
+# 55 ps there get a buffer of their own at their centre.
+set slow_loads {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin ne "" && [get_property $pin slew_max] > 55.0} {
+    dict lappend slow_loads [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set clock_buffers 0
+dict for {net_name iterms} $slow_loads {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / [llength $iterms]}]
+    set y [expr {$y + $load_y / [llength $iterms]}]
+  }
+  incr clock_buffers
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name \
+    -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}] \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name clock_eco_$clock_buffers -net_name clock_eco_net_$clock_buffers
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+}
+puts "clock buffers added: $clock_buffers"
+
+# Slew is repaired to 20% under the limit, because nets that read 5% under
+# it here came out up to 16 ps over it once rerouted and extracted in run T5.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 
