@@ -41,7 +41,7 @@ CPR_SUBCARRIER_CONSTRAINTS := $(wildcard constraints/cpr_subcarrier/*.sdc)
 CPR_SUBCARRIER_STAMP = sh flow/scripts/stamp.sh
 
 .PHONY: cpr_subcarrier-synth cpr_subcarrier-floorplan cpr_subcarrier-place cpr_subcarrier-cts cpr_subcarrier-route \
-	cpr_subcarrier-reports cpr_subcarrier-cts-reports cpr_subcarrier-route-reports cpr_subcarrier-views cpr_subcarrier-early FORCE
+	cpr_subcarrier-reports cpr_subcarrier-cts-reports cpr_subcarrier-route-reports cpr_subcarrier-views cpr_subcarrier-placed-views cpr_subcarrier-early FORCE
 FORCE:
 
 cpr_subcarrier-synth: $(CPR_SUBCARRIER_DIR)/1_synth.v
@@ -176,6 +176,20 @@ $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib: $(CPR_SUBCARRIER_VIEW_SOURCE) flow
 
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.spef: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib ;
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib ;
+
+# Views of the placed partition serve the top's synthesis and placement where
+# the routed partition is not built, as in CI. They have no clock tree, so the
+# top's tree stage refuses them.
+CPR_SUBCARRIER_PLACED_VIEWS := $(CPR_SUBCARRIER_DIR)/placed_views
+
+cpr_subcarrier-placed-views: $(foreach corner,$(CPR_SUBCARRIER_CORNERS),$(CPR_SUBCARRIER_PLACED_VIEWS)/cpr_subcarrier_$(corner).lib)
+
+$(CPR_SUBCARRIER_PLACED_VIEWS)/cpr_subcarrier_%.lib: $(CPR_SUBCARRIER_DIR)/placed.odb flow/scripts/write_views.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+	mkdir -p $(@D)
+	IN=$< SDC=$(CPR_SUBCARRIER_SDC) VIEW_CORNER=$* VIEWS=$(@D) ESTIMATED=1 $(CPR_SUBCARRIER_OPENROAD) \
+		-log $(CPR_SUBCARRIER_DIR)/logs/placed_views_$*.log flow/scripts/write_views.tcl
+
+$(CPR_SUBCARRIER_PLACED_VIEWS)/cpr_subcarrier.lef: $(CPR_SUBCARRIER_PLACED_VIEWS)/cpr_subcarrier_SS.lib ;
 
 # constraints and taps on the placed partition
 cpr_subcarrier-early: $(CPR_SUBCARRIER_DIR)/placed.odb

@@ -23,12 +23,18 @@ read_sdc $::env(SDC)
 
 # extracted parasitics
 # The kit has one set of extraction rules, so every corner's SPEF comes from
-# the same wires and differs only in the name it is written under.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the same wires and differs only in the name it is written under. A placed
+# database has no wires to extract, and its views use estimated parasitics.
 set prefix $::env(VIEWS)/$::env(DESIGN_NAME)
-write_spef ${prefix}_$corner.spef
-read_spef ${prefix}_$corner.spef
+if {[info exists ::env(ESTIMATED)]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef ${prefix}_$corner.spef
+    read_spef ${prefix}_$corner.spef
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) ${prefix}_$corner.lib
 
