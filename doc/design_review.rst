@@ -99,7 +99,8 @@ First review
      - serious
      - 16 um bump pads with a feed point on every M9 strap under each; drop
        shared 0.5% partition, 2.5% top.
-     - ``signoff ir``: partition 0.38% (run R2); top not yet run
+     - ``signoff ir``: partition 0.38% (run R2), top 2.24% on VDD and 1.91%
+       on VSS (run T5), estimates with the SRAMs at their stated power
    * - DR-13
      - ``active`` against the partition root gate, whose clock is early by
        the insertion delay, leaves −36 to +14 ps at a 35% inside budget.
@@ -107,15 +108,17 @@ First review
      - ``active`` budgeted 30% outside and 70% inside, driven from the spine
        centre.
      - gating checks in sign-off slack at the partition (run R2) and the
-       top's input gate at +136.2 ps at SS (run T4)
+       top (run T5, slack passes); the top's datapath gate enable now comes
+       from a register of its own
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF.
      - minor
      - The offset is set at the fast corner, at least 60 ps there.
-     - hold at FF on the SRAM pins: the partition banks lead by 49 ps at FF,
-       under the 60 ps asked, and hold repair covers them (sign-off hold
-       +4.2 ps, run R2); the monitor SRAMs lead by 80 ps (run T4)
+     - ``make check-clocks``: the partition banks lead by 47.7 ps at FF,
+       under the 60 ps asked (listed in ``signoff/pending``), and hold
+       repair covers them (sign-off hold +4.2 ps, run R2; flat +5.1 ps, run
+       T5); the monitor SRAMs lead by 67.4 ps at FF (run T5)
    * - DR-15
      - The last pilot reaches the partition register one cycle later than the
        table counts.

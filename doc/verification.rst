@@ -50,8 +50,19 @@ Each of these was seen to fail on a bad input: ``scripts/xcheck.sh`` (no
 reset), ``scripts/check_generated.sh`` (an edited case file),
 ``scripts/check_floorplan.tcl`` (a partition moved 8 um and a routing layer
 of M8), ``scripts/scan_shift.sh`` (one chain input tied to 0),
-``scripts/vt_share.tcl`` and ``scripts/idle_power.sh`` (a limit of 1%), and
-``scripts/clock_hierarchy.tcl`` (a database without a clock tree).
+``scripts/vt_share.tcl`` (a limit of 1%), ``scripts/idle_power.sh`` (a
+limit of 1%, the busy window read as idle, and a missing SPEF),
+``scripts/flat_timing.tcl`` (the partition SPEF given for the top, a missing
+netlist, the top netlist given for the partition, and a period 100 ps
+shorter) and ``scripts/clock_hierarchy.tcl`` (100 ps of source latency, which
+breaks the insertion limit).
+
+The flat checks (``make check-flat-timing`` and ``make check-clocks``) read
+both levels' routed netlists with each partition copy's own SPEF, one corner
+a session. They read the kit's sequential Liberty through a copy without the
+clock gate's ``(ENA) + (!ENA * SE)`` condition, because OpenSTA otherwise
+passes no clock through a gate whose ``SE`` is held at 1 and leaves the
+registers behind it untimed in the shift mode.
 
 Known weaknesses
 ----------------
@@ -65,9 +76,13 @@ Known weaknesses
 * A fetch on the address being captured passes with the old or the new word,
   because the collision cycle is not visible at the pins.
 * ``test_mode`` is covered by the scan shift check only, not by the bench.
-* Idle power was measured on placed netlists with ideal clocks, so the clock
-  tree up to the gates is missing from both figures.
-* ``scripts/clock_hierarchy.tcl`` counts the partition's delay line banks,
-  which lead by design, among its registers.
+* The idle power check builds its Verilator bench again on every run, which
+  takes about 45 minutes on two threads.
+* In the flat checks, the port budgets count from the mean of every register
+  in the flat design, the partitions' included, so a port hold figure there
+  differs from the top's own report by up to 10 ps.
+* In the shift mode, ``core_rst`` and ``ring_rst`` are bounded only by
+  ``set_max_delay`` from the reset pins, with no hold check, and the flat
+  timing check accepts those two endpoints by name.
 * The core clock must run during a ring reset, for the core to see the ring
   reset flag.

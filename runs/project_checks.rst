@@ -1,5 +1,51 @@
-Project checks on the placed databases
-======================================
+Project checks
+==============
+
+Routed databases (run T5)
+-------------------------
+
+The checks below ran on the routed partition of run R2 and the routed top of
+run T5 (``CHECK_STAGE=final``), with the extracted parasitics of both levels.
+The flat checks read both levels' routed netlists, each partition copy with
+its own SPEF, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - ``make check-flat-timing``
+     - setup +10.6 ps (func, SS), hold +5.1 ps (FF), shift +566.1 ps and
+       +5.1 ps, no violating endpoint; passes
+     - no negative slack
+   * - ``make check-clocks``
+     - skew 99.5 ps (SS) and 73.0 ps (FF), insertion 519.9 and 330.9 ps;
+       partition banks lead by 47.7 ps at FF, monitor SRAMs by 67.4 ps; fails
+       on the bank lead
+     - 100 ps, 595 ps, 60 ps at FF
+   * - ``make check-vt``
+     - SLVT 24.3% of 30,454 partition cells, 5.6% of 16,878 top cells; passes
+     - 35%
+   * - ``make check-idle-power``
+     - 2.13 mW idle against 81.30 mW at full load, 2.6%; passes
+     - 15%
+   * - ``make check-scan``
+     - 4 partition chains of 747 or 748 flops and 17 top chains (0 to 15 of
+       884 to 886 flops through a partition chain, 16 of 164 ring flops)
+       shift their traced length; passes
+     - every chain shifts its traced length
+
+The idle power is at TT, signoff's power corner, with the clocks propagated
+through the built trees. SRAM power is left out of the ratio, and the figure
+is an estimate because the SRAM views are typical only. On the top of run
+T4 the same check gave 2.24 of 81.30 mW (2.8%). The routed netlists draw
+more than the placed ones (0.77 of 47.7 mW, 1.6%, below) because of the
+clock trees and the real clock slews, not because the clocks are
+propagated: ideal clocks on the same routed data give the same full load.
+
+Placed databases
+----------------
 
 Three of the targets are not measured by the sign-off command: the scan
 chains, the share of SLVT cells and the idle power. Each has a script of its
@@ -24,7 +70,7 @@ level, so they run on the placed databases now and on the routed ones with
      - standard-cell power of the unassigned group at most 15% of full load
 
 Databases
----------
+~~~~~~~~~
 
 Scan and idle power ran on copies of ``build/cpr_subcarrier/placed.odb`` and
 ``build/cpr_group/placed.odb`` taken at commit 13dee70, the top placed against
@@ -34,7 +80,7 @@ three checks only the SLVT share has been run on those. The clocks are ideal
 in both, since no tree is built yet.
 
 Scan shift
-----------
+~~~~~~~~~~
 
 ``scripts/scan_chains.tcl`` traces each chain in the database from its
 ``scan_in`` port through buffers and inverters to the next ``SI`` pin, and so
@@ -96,7 +142,7 @@ A chain that is cut or miswired in the database itself stops the trace
 before any simulation, as a fork, an open net or a scan flop left out.
 
 SLVT share
-----------
+~~~~~~~~~~
 
 Standard cells are every instance except macros, hardened partitions, taps,
 fill and decaps. The script reads the database given to ``openroad -db``, and
@@ -142,7 +188,7 @@ VT_LIMIT_PCT=1`` the first level failed and make stopped
 (``FAIL vt share cpr_subcarrier: SLVT 25.3% of cells, limit 1%``).
 
 Idle power
-----------
+~~~~~~~~~~
 
 The activity comes from simulating the flat netlist, the top with the four
 partitions from the partition netlist, in Verilator with the same Liberty cell
@@ -206,7 +252,7 @@ A bad input that wakes the group (markers and data in the idle copy) needs a
 new bench build and has not been run.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The databases are placed, with ideal clocks. The clock tree up to the gates
 runs in both states, so it will raise the idle figure more than the full-load

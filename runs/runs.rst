@@ -119,6 +119,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - not recorded
      - ``cpr_group_route.rst``
+   * - T5
+     - 6f10331
+     - cpr_group
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,237.1
+     - ``cpr_group_closure.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -132,5 +143,11 @@ R1 is the first routed partition. Its sign-off run failed every check that
 reads the netlist, because a bank clock tap net shared its buffer's name.
 R2 is the same route with the tap nets renamed. T4 is the top routed on
 clock tree views of the partition and timed on R2's routed views, which is
-why its clock tree no longer meets the skew through the hierarchy (137.9 ps
-at SS) and its setup and hold miss.
+why its setup and hold miss. Its skew through the hierarchy read 137.9 ps at
+SS with the first script, which counted the partition banks among the
+registers; read flat with the banks apart, it is 66.3 ps. T5 is the top rebuilt from synthesis on
+R2's routed views, with the gate reset hold on a register of its own, repair
+after the tree and on the global routes, and an ECO on the routed database;
+its WNS and hold are the sign-off figures at SS and FF. The partition's whole
+sign-off run was repeated on R2's database at commit 66e31c0, since the
+top's RTL change is among the files its bench reads, and passed again.
