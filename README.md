@@ -66,7 +66,7 @@ SLVT share.
 | Idle standard-cell power at most 15% of full load | 2.6% (2.13 of 81.30 mW at TT, routed, propagated clocks; estimate) | T5 |
 | SLVT at most 35% of cells | partition 24.3%, top's own cells 5.6% (`make check-vt`) | R2, T5 |
 | Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition core 12,030 um² at 56.8% routed, channels 6.1 um or more | R2, T5 |
-| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | T4 placement |
+| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | CI placement, commit 24cb828 |
 | Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%, top 2.24% on VDD and 1.91% on VSS (sign-off, at 141.2 mW) | R2, T5 |
 | Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | bench, `test=workload` |
 | Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | bench |
@@ -115,7 +115,9 @@ whole sign-off command at both levels and then the project's own checks:
 `check-flat-timing` and `check-clocks` (both levels flat), `check-floorplan`
 and `xcheck`. It takes several hours. Each stage of both levels runs again
 only when the content of its inputs changes. `make bench` runs the testbench
-through the sign-off command at both levels.
+through the sign-off command at both levels. A whole `make signoff` from a
+clean checkout has not been run yet. Its stages were run one by one in this
+tree, and the top from synthesis to GDS in one `make cpr_group-route`.
 
 The test command is:
 
