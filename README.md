@@ -117,7 +117,8 @@ and `xcheck`. It takes several hours. Each stage of both levels runs again
 only when the content of its inputs changes. `make bench` runs the testbench
 through the sign-off command at both levels. A whole `make signoff` from a
 clean checkout has not been run yet. Its stages were run one by one in this
-tree, and the top from synthesis to GDS in one `make cpr_group-route`.
+tree, and the top from synthesis to GDS by `make cpr_group-route`, which
+resumed at the ECO stage after each change to it.
 
 The test command is:
 
