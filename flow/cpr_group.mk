@@ -18,7 +18,7 @@ GROUP_ORFS_MAKE := $(MAKE) -C $(FLOW_HOME) \
 
 GROUP_RTL := $(wildcard rtl/*.sv)
 GROUP_SDC := $(wildcard constraints/cpr_group/*.sdc)
-GROUP_COMMON := flow/cpr_group/settings.tcl flow/cpr_group/config.mk $(GROUP_SDC)
+GROUP_COMMON := flow/cpr_group/settings.tcl flow/kit_libs.tcl flow/cpr_group/config.mk $(GROUP_SDC)
 
 # one openroad session a stage, its log beside the database
 define group_stage
@@ -66,7 +66,8 @@ $(eval $(call group_stamped_stage,floorplan,$(GROUP_DIR)/synth.v,floorplan,flow/
 $(eval $(call group_stamped_stage,pdn,$(GROUP_DIR)/floorplan.odb,pdn))
 $(eval $(call group_stamped_stage,placed,$(GROUP_DIR)/pdn.odb,place,flow/cpr_group/scan.tcl))
 $(eval $(call group_stamped_stage,groute,$(GROUP_DIR)/placed.odb,groute))
-$(eval $(call group_stamped_stage,tree,$(GROUP_DIR)/placed.odb,tree))
+$(eval $(call group_stamped_stage,tree,$(GROUP_DIR)/placed.odb,tree,$(SUBCARRIER_VIEWS)/cpr_subcarrier_insertion.txt))
+$(GROUP_DIR)/stamps/tree: $(SUBCARRIER_VIEWS)/cpr_subcarrier_insertion.txt
 $(eval $(call group_stamped_stage,cts,$(GROUP_DIR)/tree.odb,cts))
 $(eval $(call group_stamped_stage,routed,$(GROUP_DIR)/cts.odb,route))
 $(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.spef,eco))
@@ -106,7 +107,7 @@ runs/cpr_group_placed.png: $(GROUP_DIR)/groute.odb flow/cpr_group/pictures.tcl f
 cpr_group-report: $(GROUP_DIR)/placed.odb flow/cpr_group/report.tcl
 	for mode in func shift; do \
 	  MODE=$$mode openroad -no_init -no_splash -threads $(THREADS) -exit flow/cpr_group/report.tcl > $(GROUP_DIR)/report_$$mode.log 2>&1 || exit 1; \
-	  grep -E '^(worst|tns|cells|utilization)' $(GROUP_DIR)/report_$$mode.log | sed "s/^/$$mode: /"; \
+	  grep -E '^(worst|tns|cells|utilization|sym_)' $(GROUP_DIR)/report_$$mode.log | sed "s/^/$$mode: /"; \
 	done
 
 # timing of the routed top, one session a mode and corner
@@ -114,7 +115,7 @@ cpr_group-route-report: $(GROUP_DIR)/final.odb flow/cpr_group/report.tcl
 	for mode in func shift; do for corner in slow fast; do \
 	  MODE=$$mode STAGE=final CORNERS=$$corner openroad -no_init -no_splash -threads $(THREADS) -exit flow/cpr_group/report.tcl \
 	    > $(GROUP_DIR)/report_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  grep -E '^(worst|tns|cells|utilization)' $(GROUP_DIR)/report_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	  grep -E '^(worst|tns|cells|utilization|sym_)' $(GROUP_DIR)/report_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
 	done; done
 
 runs/cpr_group_routed.png: $(GROUP_DIR)/final.odb flow/cpr_group/routed_picture.tcl

@@ -167,7 +167,8 @@ CPR_SUBCARRIER_VIEW_SOURCE := $(CPR_SUBCARRIER_DIR)/final.odb
 CPR_SUBCARRIER_CORNERS := SS TT FF
 
 cpr_subcarrier-views: $(foreach corner,$(CPR_SUBCARRIER_CORNERS),$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_$(corner).lib) \
-	$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v
+	$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v \
+	$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_insertion.txt
 
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib: $(CPR_SUBCARRIER_VIEW_SOURCE) flow/scripts/write_views.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
 	mkdir -p $(@D)
@@ -175,6 +176,11 @@ $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib: $(CPR_SUBCARRIER_VIEW_SOURCE) flow
 		-log $(CPR_SUBCARRIER_DIR)/logs/views_$*.log flow/scripts/write_views.tcl
 
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.spef: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_%.lib ;
+
+# mean register insertion at SS, which the top's tree balances on
+$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_insertion.txt: $(CPR_SUBCARRIER_VIEW_SOURCE) $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.spef flow/scripts/register_insertion.tcl $(CPR_SUBCARRIER_CONSTRAINTS)
+	IN=$< SDC=$(CPR_SUBCARRIER_SDC) SPEF=$(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.spef OUT=$@ $(CPR_SUBCARRIER_OPENROAD) \
+		-log $(CPR_SUBCARRIER_DIR)/logs/insertion.log flow/scripts/register_insertion.tcl
 $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier.v: $(CPR_SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib ;
 
 # Views of the placed partition serve the top's synthesis and placement where

@@ -43,12 +43,13 @@ proc read_clock_gates {file} {
 }
 
 # kit libraries of one corner, first so that the session works in ps
-foreach vt {LVT RVT SLVT} {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    set file $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib
-    read_liberty [expr {[file exists $file.gz] ? "$file.gz" : $file}]
+source flow/kit_libs.tcl
+foreach file [kit_libs $lib_dir $corner] {
+  if {[string match *_SEQ_* [file tail $file]]} {
+    read_clock_gates $file
+  } else {
+    read_liberty $file
   }
-  read_clock_gates $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # the SRAMs have a typical view only

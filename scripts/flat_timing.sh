@@ -29,13 +29,11 @@ for file in "$TOP_NETLIST" "$PARTITION_NETLIST" "$top_spef" "$partition_spef"; d
   [ -f "$file" ] || fail "$file does not exist"
 done
 
-# Names in the netlists hold the divider as escaped identifiers, and the
-# parasitics are escaped to match, or OpenSTA takes each name for a path
-# through the hierarchy.
+source scripts/escape_spef.sh
 export TOP_SPEF=$OUT/${check}_cpr_group.spef
 export PARTITION_SPEF=$OUT/${check}_cpr_subcarrier.spef
-sed '/^\*DIVIDER/!s#/#\\/#g' "$top_spef" >"$TOP_SPEF"
-sed '/^\*DIVIDER/!s#/#\\/#g' "$partition_spef" >"$PARTITION_SPEF"
+escape_spef "$top_spef" "$TOP_SPEF"
+escape_spef "$partition_spef" "$PARTITION_SPEF"
 
 # one corner a session, one thread each, all sessions at once
 pids=()

@@ -52,26 +52,21 @@ DB=$partition_db NETLIST=$out/cpr_subcarrier.v.new openroad_run partition_netlis
 DB=$group_db NETLIST=$out/cpr_group.v.new CELLS=$out/cells.v.new openroad_run netlist scripts/sim_netlist.tcl
 replace "$out/cpr_subcarrier.v" "$out/cpr_group.v" "$out/cells.v"
 
-# Cell and net names in the databases hold the divider, and in the flat
-# netlist they are escaped identifiers. The parasitics are escaped to match,
-# or OpenSTA takes each name for a path through the hierarchy.
-escape() {
-  sed '/^\*DIVIDER/!s#/#\\/#g' "$1" >"$2"
-}
+source scripts/escape_spef.sh
 
 # Routed databases are read with the flow's own extraction and the clocks
 # propagated through the built trees. Placed ones get parasitics estimated
 # from placement and ideal clocks.
 if [ -n "$group_spef" ]; then
-  escape "$partition_spef" "$out/cpr_subcarrier.spef"
-  escape "$group_spef" "$out/cpr_group.spef"
+  escape_spef "$partition_spef" "$out/cpr_subcarrier.spef"
+  escape_spef "$group_spef" "$out/cpr_group.spef"
   clocks=propagated
   parasitics="extracted ($group_spef, $partition_spef)"
 else
   DB=$partition_db SPEF=$out/estimated.spef openroad_run partition_parasitics scripts/power_parasitics.tcl
-  escape "$out/estimated.spef" "$out/cpr_subcarrier.spef"
+  escape_spef "$out/estimated.spef" "$out/cpr_subcarrier.spef"
   DB=$group_db SPEF=$out/estimated.spef openroad_run parasitics scripts/power_parasitics.tcl
-  escape "$out/estimated.spef" "$out/cpr_group.spef"
+  escape_spef "$out/estimated.spef" "$out/cpr_group.spef"
   rm "$out/estimated.spef"
   clocks=ideal
   parasitics="estimated from placement"

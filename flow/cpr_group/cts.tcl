@@ -1,12 +1,5 @@
 source flow/cpr_group/settings.tcl
-load_stage tree
-set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-
-# port budgets now count from the mean register arrival of the built tree
-set ::clock_tree_built 1
-read_sdc constraints/cpr_group/flow.sdc
-set_propagated_clock [all_clocks]
+load_built_stage tree
 
 # The last gate of each enable goes beside its clock gate. The gate's clock
 # is early by the depth of the tree under it, and the placer had left the

@@ -2,5 +2,4 @@
 # patches, so it runs in a session of its own and the ECO reads its SPEF.
 source flow/cpr_group/settings.tcl
 read_db $build_dir/routed.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/routed.spef
+extract_to $build_dir/routed.spef

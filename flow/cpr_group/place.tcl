@@ -2,7 +2,7 @@ source flow/cpr_group/settings.tcl
 source flow/cpr_group/scan.tcl
 load_stage pdn
 set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use $dont_use
 
 global_placement -density [flow_setting PLACE_DENSITY] -pad_left 1 -pad_right 1 -timing_driven
 

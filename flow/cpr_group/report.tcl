@@ -7,7 +7,7 @@ read_db $build_dir/$stage.odb
 if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/cpr_group/$mode.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/cpr_group/$mode.sdc"}]
 set_parasitics
 if {$stage eq "final"} {
   foreach corner $corners {
@@ -24,6 +24,14 @@ report_tns -min
 set suffix [expr {[llength $corners] == 1 ? "_$corners" : ""}]
 report_checks -path_delay max -corner [lindex $corners 0] -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} > $build_dir/${mode}${suffix}_setup_paths.txt
 report_checks -path_delay min -corner [lindex $corners end] -group_path_count 5 > $build_dir/${mode}${suffix}_hold_paths.txt
+
+# worst paths through the symbol ports
+foreach {name direction} {sym_in -from sym_out -to} {
+  foreach delay {max min} {
+    set path [find_timing_paths -path_delay $delay $direction [get_ports ${name}_*] -corner [lindex $corners 0]]
+    puts [format "%s %s slack %.1f ps" $name $delay [get_property $path slack]]
+  }
+}
 
 # cell counts and utilization, sign-off style (cells, taps and macros over the core)
 set block [ord::get_db_block]

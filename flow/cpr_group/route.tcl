@@ -1,10 +1,5 @@
 source flow/cpr_group/settings.tcl
-load_stage cts
-set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set ::clock_tree_built 1
-read_sdc constraints/cpr_group/flow.sdc
-set_propagated_clock [all_clocks]
+load_built_stage cts
 
 # M7 over u_subcarrier2 and u_subcarrier3 keeps the obstruction from the
 # power grid stage, so no top signal is routed there
@@ -35,14 +30,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-set file [open $build_dir/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-if {$violations > 0} {
-  save_stage route_unfinished
-  error "detailed routing ended with $violations violations, see $build_dir/route_drc.rpt"
-}
+detailed_route_clean route
 
 # ASAP7 has neither antenna rules nor a diode cell, so there is no repair
 # step and the check stands alone

@@ -10,18 +10,7 @@ if {[info exists ::env(SUBCARRIER_VIEWS)]} {
 
 # libraries
 set lib_dir $platform_dir/lib/NLDM
-proc kit_libs {corner} {
-  global lib_dir
-  set files {}
-  foreach vt {LVT RVT SLVT} {
-    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib
-      if {[file exists $name.gz]} { set name $name.gz }
-      lappend files $name
-    }
-  }
-  return $files
-}
+source flow/kit_libs.tcl
 
 proc read_views {} {
   global platform_dir views_dir lib_dir
@@ -38,7 +27,7 @@ proc read_timing {{corners {slow fast}}} {
   define_corners {*}$corners
   foreach corner $corners {
     set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-    foreach file [kit_libs $kit_corner] {
+    foreach file [kit_libs $lib_dir $kit_corner] {
       read_liberty -corner $corner $file
     }
     read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
@@ -67,6 +56,45 @@ proc load_stage {name {corners {slow fast}}} {
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
+}
+
+# DFFHQx4 and DFFLQx4 have no scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Stages after the tree count the port budgets from the mean register
+# arrival of the built tree, which the SDC reads from clock_tree_built.
+proc load_built_stage {name} {
+  global dont_use
+  set ::clock_tree_built 1
+  load_stage $name
+  set_routing
+  set_dont_use $dont_use
+  set_propagated_clock [all_clocks]
+}
+
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc extract_to {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# A route that ends with violations is saved for a look and stops the stage.
+proc detailed_route_clean {name} {
+  global build_dir
+  detailed_route -output_drc $build_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+  set file [open $build_dir/${name}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations > 0} {
+    save_stage ${name}_unfinished
+    error "detailed routing ended with $violations violations, see $build_dir/${name}_drc.rpt"
+  }
 }
 
 # values shared with the floorplan check live in config.mk
@@ -119,4 +147,61 @@ proc view_tree {file} {
   }
   lassign $found earliest latest
   return [list [expr {$earliest / 0.95}] [expr {$latest / 1.05}]]
+}
+
+# ECO on a routed database
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+# Cells that kept their master are locked while the new and resized ones
+# are legalized, so that only those move.
+proc legalize_changed {before} {
+  set changed {}
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set same [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+    if {$same && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } elseif {!$same} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# wires of every net on a new, resized or moved cell are taken out
+proc unroute_changed {before} {
+  set after [cell_state]
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $touched]
 }

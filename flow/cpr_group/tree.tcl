@@ -1,13 +1,24 @@
 source flow/cpr_group/settings.tcl
 load_stage placed slow
 set_routing
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
 lassign [view_tree $views_dir/cpr_subcarrier_SS.lib] tree_min tree_max
 if {$tree_min <= 0.0} {
   error "the partition views in $views_dir have no clock tree"
 }
+
+# The partitions are balanced on their registers' mean insertion, written
+# from the routed partition. The view's earliest clock path is a bank,
+# clocked early on purpose, so the middle of the view's range put the
+# partitions' registers 45 ps after the top's in run T5.
+set file [open $views_dir/cpr_subcarrier_insertion.txt]
+if {![regexp -line {^register_mean ([0-9.]+)$} [read $file] -> partition_insertion]} {
+  error "$views_dir/cpr_subcarrier_insertion.txt gives no register_mean"
+}
+close $file
+puts [format "partition registers %.1f ps after the clock pin, view range %.1f to %.1f ps" $partition_insertion $tree_min $tree_max]
 
 # The tree builder would put the monitor SRAMs on its macro tree with the
 # partitions, clocked far from their registers. Their clock pins are taken
@@ -36,7 +47,9 @@ set_propagated_clock [all_clocks]
 # The builder can leave a leaf driver far from its cluster: in run T4 one
 # sat 40 um from its 14 configuration registers, whose clock slew was then
 # 147 ps at TT. Each clock buffer that drives registers only is moved to the
-# centre of its loads when it lies more than 10 um from it.
+# centre of its loads when it lies more than 10 um from it. The builder's
+# dummy loads (clkload*) go with their buffer, because in run T5 the leaves
+# that carried one were left in place and reached 89.6 ps of slew.
 set moved_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -51,11 +64,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   set sum_y 0
   set count 0
   set leaf 1
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+      continue
+    }
     if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
       set leaf 0
       break
@@ -72,7 +90,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set centre_y [expr {$sum_y / $count}]
   lassign [$inst getLocation] x y
   if {abs($x - $centre_x) + abs($y - $centre_y) > [ord::microns_to_dbu 10.0]} {
-    $inst setLocation $centre_x $centre_y
+    foreach moved [concat [list $inst] $dummies] {
+      $moved setLocation $centre_x $centre_y
+    }
     incr moved_leaves
   }
 }
@@ -160,12 +180,19 @@ proc move_up {iterm arrival} {
   estimate_parasitics -placement
 }
 
-# Delay the loads of a net by a chain of buffers, one at a time, until the
-# measured clock pins arrive no earlier than the target.
+# Delay the loads of a net by a chain of buffers at their centre, one at a
+# time, until the measured clock pins arrive no earlier than the target.
 set delay_count 0
 proc delay_loads {net loads measured target} {
   global delay_count
-  set location [lmap value [[[driver_of $net] getInst] getLocation] {ord::dbu_to_microns $value}]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $loads]}]
+    set y [expr {$y + $pin_y / [llength $loads]}]
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   while {[mean_latency $measured] < $target - 8.0} {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
       -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location \
@@ -192,7 +219,26 @@ set target 0.0
 foreach net $branches {
   set target [expr {max($target, [mean_latency [tree_registers $net]])}]
 }
+puts [format "register branches: latest mean %.1f ps" $target]
+
+# Partition pins go up their branch first. A pin that can't get early
+# enough for its registers to meet the target sets a later target for
+# every branch.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_subcarrier"} {
+    lappend partitions $inst
+  }
+}
+foreach inst $partitions {
+  set pin [$inst findITerm core_clk]
+  if {[latency $pin] > $target - $partition_insertion + 8.0} {
+    move_up $pin [expr {$target - $partition_insertion}]
+  }
+  set target [expr {max($target, [latency $pin] + $partition_insertion)}]
+}
 puts [format "clock target %.1f ps" $target]
+
 delay_loads $register_tree [loads_of $register_tree] [tree_registers $register_tree] $target
 foreach gate $gates {
   if {$gate ne $monitor_gate} {
@@ -200,18 +246,10 @@ foreach gate $gates {
     delay_loads [$clock_pin getNet] [list $clock_pin] [tree_registers [[$gate findITerm GCLK] getNet]] $target
   }
 }
-
-# partitions: pin latency plus the middle of their own tree on the target
-set pin_target [expr {$target - ($tree_min + $tree_max) / 2.0}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cpr_subcarrier"} {
-    set pin [$inst findITerm core_clk]
-    if {[latency $pin] > $pin_target + 8.0} {
-      move_up $pin $pin_target
-    }
-    delay_loads [$pin getNet] [list $pin] [list $pin] $pin_target
-    puts [format "%s: pin %.1f ps" [$inst getName] [latency $pin]]
-  }
+foreach inst $partitions {
+  set pin [$inst findITerm core_clk]
+  delay_loads [$pin getNet] [list $pin] [list $pin] [expr {$target - $partition_insertion}]
+  puts [format "%s: pin %.1f ps, registers at %.1f ps" [$inst getName] [latency $pin] [expr {[latency $pin] + $partition_insertion}]]
 }
 
 # The SRAMs hang on the monitor gate through one buffer. The gate then
@@ -266,4 +304,19 @@ puts "clock delay buffers: $delay_count"
 
 detailed_placement
 check_placement
+
+# clock slew at the registers, estimated at SS, where it reads about 3%
+# over the typical corner that the limit of 60 ps is set at
+estimate_parasitics -placement
+set slow_pins 0
+set worst 0.0
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 55.0} {
+    incr slow_pins
+    puts [format "clock slew %.1f ps at %s" $slew [get_full_name $pin]]
+  }
+}
+puts [format "worst register clock slew %.1f ps, %d pins over 55 ps" $worst $slow_pins]
 save_stage tree
