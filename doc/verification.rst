@@ -7,6 +7,13 @@ the stimulus and expected outputs into ``tests/cases``, and the top testbench
 compares every output beat, every feedback word and every monitor word with
 them. The bench was written from the specification without the RTL.
 
+The bench drives and observes only the ports of ``cpr_group``. The sign-off
+command rejects a bench that refers to signals inside the design, and it
+simulates the mutants on a flattened netlist in which such signals do not
+exist. Agreements inside the design, such as the equal first tags of
+the four partitions, are therefore checked only through what they do at the
+ports.
+
 Bench runs
 ----------
 
@@ -67,10 +74,47 @@ registers behind it untimed in the shift mode.
 Known weaknesses
 ----------------
 
-* Two control mutants survive at the top. The correlator's first tag of one
-  partition is masked because the top combines the four identical tags. The
-  interpolator's paths for two held estimates are not reached under the
-  specified arrival timing.
+* Three control mutants survive the top's mutants check. No input can make
+  any of them change an output, but the check's proof stops before it shows
+  this, so they stand as survivors. The run was ``signoff run
+  signoff/cpr_group.toml --only lock,design,bench,mutants`` on the RTL, bench
+  and cases of commit c3e6def. It caught 30 of 30 mutants over all modules
+  and 17 of 20 in control logic, one more being proved equivalent.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 35 65
+
+     * - Survivor
+       - Why no test catches it
+     * - 93: ``complete`` stuck at 0 as the load condition of ``sum_first``
+         in the correlator of ``u_subcarrier0``
+       - The four partitions take the same accepted beats, so their first
+         tags are equal in every block, and the top combines them with OR. A
+         fault in the tag of one partition never reaches a port. Comparing
+         the four tags needs references inside the design, which the bench
+         may not hold (see above). The partition's own sign-off runs the same
+         bench, so the tag is masked there as well.
+     * - 94: ``head_index`` stuck at 1 in ``held_keep[1]`` of the
+         interpolator in ``u_subcarrier1``
+       - The mutant drops the second held estimate when the first is taken,
+         and the interpolator never holds two. With the cycles of the
+         specification's latency table (section Latency), the estimate of a
+         block that continues its assignment is held for 14 cycles, until the
+         centroid of the previous block reaches the interpolator, and that of
+         a first block for 82 cycles, until its own marker does. Two
+         estimates arrive at least 121 cycles apart, because a block has an
+         estimate only once its positions 0 to 120 are accepted and the
+         estimate path has a fixed length. Early and missing markers and gaps
+         in valid only shorten or end assignments, and a core reset empties
+         the queue, so no input brings two estimates together.
+     * - 109: ``&blk_valid`` inverted as the load condition of
+         ``collect_power``
+       - The mutant loads the pilot powers in every cycle except the one in
+         which they are valid. Each partition holds ``blk_power`` until its
+         next block estimate, at least 121 cycles later, so from the next
+         cycle on the register holds the right powers, before the monitor
+         writes them at ``fb_valid``.
 * The feedback timing is checked only to within 60 cycles after pilot 120,
   since the specification fixes no delay.
 * A fetch on the address being captured passes with the old or the new word,
