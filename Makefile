@@ -3,7 +3,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all bench xcheck vectors signoff ci clean
+.PHONY: all bench xcheck vectors signoff signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group ci clean
 
 all: cpr_subcarrier-place cpr_group-place
 
@@ -21,11 +21,19 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
-# every level to GDS, the whole sign-off run of each, and the project's own checks
-signoff: cpr_subcarrier-route cpr_subcarrier-views cpr_group-route
+# Every level to GDS, the whole sign-off run of each, and the project's own
+# checks. With make -k -j3 the partition's sign-off runs beside the top's
+# flow, and the checks beside the top's sign-off.
+signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group
+
+signoff-cpr_subcarrier: cpr_subcarrier-route cpr_subcarrier-views
+	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier
+
+signoff-cpr_group: cpr_group-route
+	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group
+
+checks-cpr_group: cpr_group-route
 	status=0; \
-	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier || status=1; \
-	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group || status=1; \
 	$(MAKE) check-scan check-vt check-idle-power CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing check-clocks || status=1; \
 	$(MAKE) check-floorplan xcheck || status=1; \

@@ -80,17 +80,17 @@ $(GROUP_DIR)/routed.spef: $(GROUP_DIR)/stamps/routed_spef
 
 $(GROUP_DIR)/final.def $(GROUP_DIR)/final.v $(GROUP_DIR)/final.spef: $(GROUP_DIR)/final.odb ;
 
-# GDS, with the partitions as empty abstracts until their own GDS exists
+# GDS, merged with the partition's
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SUBCARRIER_GDS ?= $(BUILD)/cpr_subcarrier/final.gds
 GROUP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef
-GROUP_GDS_IN = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SUBCARRIER_GDS))
-GROUP_ALLOW_EMPTY = $(if $(wildcard $(SUBCARRIER_GDS)),fakeram.*,fakeram.*|cpr_subcarrier)
+GROUP_GDS_IN = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SUBCARRIER_GDS)
+GROUP_ALLOW_EMPTY = fakeram.*
 
-$(GROUP_DIR)/stamps/gds: $(GROUP_DIR)/final.def FORCE
-	@$(GROUP_STAMP) $@ "" $(GROUP_DIR)/final.def $(wildcard $(SUBCARRIER_GDS))
+$(GROUP_DIR)/stamps/gds: $(GROUP_DIR)/final.def $(SUBCARRIER_GDS) FORCE
+	@$(GROUP_STAMP) $@ "" $(GROUP_DIR)/final.def $(SUBCARRIER_GDS)
 
 $(GROUP_DIR)/final.gds: $(GROUP_DIR)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
