@@ -1,21 +1,6 @@
 source flow/cpr_group/settings.tcl
 load_built_stage cts
 
-# The first gcells inside the core at the symbol pin rows carry a wire to
-# every pin beside the edge registers' own, and overflowed by one track in
-# eight places in run T6. They keep every track.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set die_right [microns [[$block getDieArea] xMax]]
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-set bottom [microns [$core yMin]]
-set top [microns [$core yMax]]
-foreach layer {M2 M4 M6} {
-  set_global_routing_region_adjustment [list 0 $bottom [expr {$core_left + 2.0}] $top] -layer $layer -adjustment 0.0
-  set_global_routing_region_adjustment [list [expr {$core_right - 2.0}] $bottom $die_right $top] -layer $layer -adjustment 0.0
-}
-
 # M7 over u_subcarrier2 and u_subcarrier3 keeps the obstruction from the
 # power grid stage, so no top signal is routed there
 global_route -congestion_iterations 50 \

@@ -112,6 +112,13 @@ proc set_routing {} {
   set_routing_layers -signal [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
   set_routing_layers -clock [flow_setting MIN_CLK_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER]
   set_global_routing_layer_adjustment [flow_setting MIN_ROUTING_LAYER]-[flow_setting MAX_ROUTING_LAYER] 0.25
+
+  # At 25% the first gcells inside the west pin row overflowed by one track
+  # in eight places in run T6, with 16% of all tracks in use, so the
+  # horizontal layers that reach the side pins keep more.
+  foreach layer {M2 M4 M6} {
+    set_global_routing_layer_adjustment $layer 0.15
+  }
 }
 
 proc microns {dbu} {
