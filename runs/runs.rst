@@ -130,6 +130,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,237.1
      - ``cpr_group_closure.rst``
+   * - T6
+     - 88fcec4
+     - cpr_group
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 2,227.8
+     - ``cpr_group_tree.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -151,3 +162,7 @@ after the tree and on the global routes, and an ECO on the routed database;
 its WNS and hold are the sign-off figures at SS and FF. The partition's whole
 sign-off run was repeated on R2's database at commit 66e31c0, since the
 top's RTL change is among the files its bench reads, and passed again.
+T6 is the top rebuilt from synthesis with the partitions balanced on their
+registers' mean insertion, the tree's leaf moves taking the dummy loads
+along, and no clock buffer in the ECO stage. The partition was rebuilt from
+the same scripts on a new machine for it and gave R2's figures exactly.
