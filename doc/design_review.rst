@@ -109,16 +109,29 @@ First review
        centre.
      - gating checks in sign-off slack at the partition (run R2) and the
        top (run T5, slack passes); the top's datapath gate enable now comes
-       from a register of its own
+       from a register of its own. Flat, the gating check passes at every
+       partition with at least 165.7 ps at SS, although the top's path
+       overruns its 30% share at all four pins (run T6, specification,
+       Clocks, gating and modes).
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
-       29 ps at FF.
+       29 ps at FF, which leaves −4 to +3 ps against the SRAMs' 50 ps hold
+       time.
      - minor
-     - The offset is set at the fast corner, at least 60 ps there.
-     - ``make check-clocks``: the partition banks lead by 47.7 ps at FF,
-       under the 60 ps asked (listed in ``signoff/pending``), and hold
-       repair covers them (sign-off hold +4.2 ps, run R2; flat +5.1 ps, run
-       T5); the monitor SRAMs lead by 67.4 ps at FF (run T5)
+     - The SRAMs are taken off the register trees and clocked early, and
+       hold repair covers the rest. The partition banks hang on the root
+       buffer's net, 45 um from the gate, and lead by 47.7 ps at FF and
+       79.6 ps at SS (run R2). The 60 ps first planned would need the gate
+       itself to drive them, which delays every register by as much. The
+       monitor SRAMs lead by at least 60 ps at FF, 67.4 ps in run T5
+       (specification, Clock distribution).
+     - Sign-off hold at FF, +4.2 ps in the partition (run R2) and +5.1 ps
+       at the top (run T5). ``make check-flat-timing`` gives the worst hold
+       at the bank pins and at the monitor SRAM pins in every session and
+       fails on a negative one (+35.1 and +48.1 ps at FF, run T6).
+       ``make check-clocks`` reports the bank lead and fails on a monitor
+       SRAM lead under 60 ps at FF. All these figures are estimates, because
+       the SRAM views are typical only.
    * - DR-15
      - The last pilot reaches the partition register one cycle later than the
        table counts.
@@ -210,9 +223,9 @@ phase, and the latency sums.
      - At τ = 0.24 turn a 9 degree error on one phase makes the unwrap slip
        a turn, and the stated range read as 2τ < ¼.
      - minor
-     - The range is stated as 0.5 − 2|τ| of error on one phase. Combining the
+     - The range is stated as 0.5 − 2\|τ\| of error on one phase. Combining the
        polarizations before the chain would double it, which is not done
-       because the planned |τ| ≤ 1/8 turn already leaves a quarter turn.
+       because the planned \|τ\| ≤ 1/8 turn already leaves a quarter turn.
      - specification, Fit
    * - LR-3
      - Both pins low together for 8 core cycles load no defaults, because the

@@ -188,8 +188,8 @@ The top takes the eight block phases φ[s][p] when all four partitions pulse
 order before the fit, so an earlier wrong estimate never carries into a later
 block. The unwrap assumes that adjacent subcarriers, two steps of f apart,
 differ in phase by less than half a turn. With a timing phase τ, one block
-phase can be off by up to 0.5 − 2|τ| turn before the unwrap slips, which is
-a quarter turn at the planned |τ| ≤ 1/8 turn.
+phase can be off by up to 0.5 − 2\|τ\| turn before the unwrap slips, which is
+a quarter turn at the planned \|τ\| ≤ 1/8 turn.
 
 With d(a, b) the 16-bit signed difference of a − b:
 
@@ -216,7 +216,7 @@ one branch through the assignment before it differentiates θ.
 With d20(a, b) the 20-bit signed difference of a − b, for each fitted block:
 
 1. For a first block, τ' = τ_fine and θ' = θ.
-2. For a later block, with e = d20(τ_fine, τ'_prev): if |e| > 2^18, then
+2. For a later block, with e = d20(τ_fine, τ'_prev): if \|e\| > 2^18, then
    τ' = τ_fine + 2^19 (modulo 2^20) and θ' = θ + 2^15 (modulo 2^16).
    Otherwise τ' = τ_fine and θ' = θ.
 3. τ'_prev = τ' and θ'_prev = θ' for the next block.
@@ -473,6 +473,55 @@ reaches the logic behind a closed gate. What stays clocked while the group is
 idle is the ungated top control, the clock tree up to the gates and the ring
 domain.
 
+The RTL of the input stage has one ``active`` register for each partition, all
+loaded with the same value, and synthesis merges them into one register, which
+drives the ``active`` pins of all four partitions. In run T6 that register is
+``u_input_stage.active[0]``, and it also stands in for ``datapath_active``,
+which holds the same value and opens the top's datapath gate. One register
+serves because the four enables are equal on every cycle and the gating check
+at every root gate passes with it. The root gate takes ``active`` on a clock
+that is early by the partition's insertion delay, so the partition's
+constraints keep 70% of the period inside and leave the top 30% (266.4 ps)
+from the mean clock arrival at the partition's registers to the ``active``
+pin. The top's own constraints hold no figure for ``active``, which the top
+times against the partition's timing view. The placement of run T6 stands the
+register in the spine at x = 142.4 um, 53 um west of its centre, so the
+farthest pin, that of ``u_subcarrier3``, lies about 200 um east of it.
+
+.. list-table:: Timing of ``active`` at SS
+   :header-rows: 1
+
+   * - Partition pin
+     - Run T3, slack at the top with placed partition views and ideal clocks
+     - Run T6, slack of the gating check at the root gate, flat
+     - Run T6, top's path to the pin, flat (share 266.4 ps)
+   * - ``u_subcarrier0/active``
+     - not recorded
+     - +189.1 ps
+     - 307.6 ps
+   * - ``u_subcarrier1/active``
+     - not recorded
+     - +230.7 ps
+     - 267.8 ps
+   * - ``u_subcarrier2/active``
+     - not recorded
+     - +197.0 ps
+     - 298.4 ps
+   * - ``u_subcarrier3/active``
+     - +470.6 ps
+     - +165.7 ps
+     - 328.1 ps
+
+Run T3 recorded the figure of ``u_subcarrier3`` only. The flat figures of run
+T6 come from the routed netlists of both levels with their extracted
+parasitics, in the func mode. The top's path is counted from the mean clock
+arrival at the partition's registers to the first cell behind the pin. It
+overruns the top's share at all four pins, by 1.4 to 61.7 ps, because the
+register's own clock arrives 41 ps after the top's mean and one buffer drives
+the 200 um of wire to ``u_subcarrier2`` and ``u_subcarrier3``. The gating
+check still passes at every partition with at least 165.7 ps, since the path
+inside the partition takes far less than its 70%.
+
 Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
 Each partition has four chains. The top has 17: chains 0 to 15 each pass
 through one partition chain and then a segment of the top's core flip-flops,
@@ -481,28 +530,57 @@ and chain 16 holds the ring-domain flip-flops.
 Floorplan and sizes
 -------------------
 
-The sizes below come from the first synthesis and placement of each level
-(runs P2 and T3 of the run table) and are recomputed whenever synthesis
-moves the cell area by more than a few percent.
+The sizes below come from the routed partition of run R2 and the routed top
+of run T5, and are recomputed whenever synthesis moves the cell area by more
+than a few percent.
 
-A partition holds 29,634 cells of 3,670 um² and two ``fakeram_256x128`` of
-16.72 × 84 um (2,809 um²). At the planned start utilization of 54%, the core
-needs (3,670 + 2,809) / 0.54 = 12,000 um², which a core of 90.45 × 132.84 um
-gives, in a die of 92.61 × 135.00 um. The height is set by the banks, which
-stand flush with the south core edge, one at the west edge (MY) and one at
-the east edge (R0), so that both pin edges face the centre column. Above the
-banks the correlator and arctangents sit near the input pins and the
+.. list-table:: Standard cells
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Sign-off ceiling
+   * - ``cpr_subcarrier``
+     - 28,000
+     - 29,632 (run R2)
+     - 56,000
+   * - ``cpr_group``, own logic
+     - 14,000
+     - 10,916 (run T5)
+     - 28,000
+
+The planned counts are estimates. The sign-off limits bound the cell count of
+each level at twice its plan, as a ceiling and not as a target, because
+synthesis settings alone move the count by about half. At ``COEF_WIDTH`` = 8
+the partition comes to 6% over its plan and the top's own logic to 22%
+under it.
+
+A partition holds 3,680 um² of standard cells after synthesis and two
+``fakeram_256x128`` of 16.72 × 84 um (2,809 um² together). At the planned
+start utilization of 54%, the core needs (3,680 + 2,809) / 0.54 = 12,017 um².
+The core keeps the planned 90:132 shape, rounded up to whole sites (0.054 um)
+and rows (0.27 um), which gives 90.558 × 132.84 um (12,029.7 um²). With a
+margin of four rows on every side, the die is 92.718 × 135.00 um
+(12,516.9 um²), the outline of the routed partition of run R2. The floorplan
+of the partition rebuilt from the frozen RTL reads the same die box.
+
+The banks stand flush with the south core edge, one at the west edge (MY) and
+one at the east edge (R0), so that both pin edges face the centre column.
+Above the banks the correlator and arctangents sit near the input pins and the
 derotator fills the centre. Every signal pin is on M5 on the north edge,
-inputs in the west half, outputs in the east half, and the estimate and
-block buses, ``core_clk`` and ``active`` in the middle. The partition routes
-on M1 to M6, and its M6 straps are its supply pins.
+inputs in the west half, outputs in the east half, and the estimate and block
+buses, ``core_clk`` and ``active`` in the middle. The partition routes on M1
+to M6, and its M6 straps are its supply pins.
 
 The top places the four partitions in a row in R0 under a spine along the
-north edge. Four partitions and three channels of at least 6 um, with the
-core margins, need a die width of 390.96 um, and the 2:1 outline then gives a
-height of 195.48 um. What is left above the partitions is a spine of
-58.3 um, 2.3 um more than the 56 um that the spine traffic needs. The
-channels come to 6.3 um and hold only routing.
+north edge. Four partitions and three channels of 6 um, with the core margins,
+need a die width of 390.6 um, and the 2:1 outline, rounded up to whole pairs
+of rows, gives a die of 390.96 × 195.48 um (76,424.9 um², run T5). What is
+left above the partitions is a spine of 58.3 um, 2.3 um more than the 56 um
+that the spine traffic needs. The partitions are placed on a 0.432 um grid,
+with the last one flush with the east core edge, so the channels come to 6.2,
+6.2 and 5.9 um from west to east (run T6). They hold only routing.
 
 The spine carries the symbol traffic east and west, because over the
 partitions the top has only M7, which is vertical. The input bank stands at
@@ -522,12 +600,25 @@ Clock distribution
 ------------------
 
 Each partition builds its register tree behind its root gate. The two banks
-are taken off the tree and clocked from the root buffer through a buffer
-beside each clock pin, so that they lead the registers that feed them. The
-partition's registers see a mean insertion of 267 ps at SS with a spread of
-24 ps (run R2 of the run table). The hierarchy allows 595 ps of insertion and
-100 ps of skew, so the top's tree to the partition clock pins has about
-330 ps and 76 ps left at SS. The top's registers and the partitions' clock
-pins are balanced together, and the monitor SRAMs hang on the top's register
-tree with the same lead as the partition banks.
+are taken off the tree and hung on the root buffer's net, each through a
+buffer beside its clock pin, so that they lead the registers that feed them.
+The root gate stands in the middle of the partition, about 45 um from both
+bank clock pins, and that wire and the tap buffer take up part of the lead.
+The banks therefore lead their feeding registers by 47.7 ps at FF and 79.6 ps
+at SS (run R2, measured flat with the top of run T5). These leads and those of
+the monitor SRAMs below are estimates, because the SRAM views are typical
+only. Driving the banks from the gate itself would gain the rest of the 60 ps
+first planned, but it would delay every register by about as much, and the
+hierarchy's insertion budget would pay for it. Hold at the bank pins is met by
+hold repair instead.
 
+The partition's registers see a mean insertion of 267 ps at SS with a spread
+of 24 ps (run R2). The hierarchy allows 595 ps of insertion and 100 ps of
+skew, so the top's tree to the partition clock pins has about 330 ps and
+76 ps left at SS. The top's registers and the partitions' clock pins are
+balanced together.
+
+The monitor SRAMs hang on the monitor gate through one buffer, and the gate
+is moved up its branch until they lead the earliest register that feeds them
+by at least 60 ps at FF. They lead by 67.4 ps at FF and 107.9 ps at SS
+(run T5).

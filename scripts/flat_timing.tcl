@@ -48,6 +48,45 @@ foreach {check side} {setup max hold min} {
   sta::redirect_file_end
 }
 
+# hold at the SRAM input pins, partition banks and monitor SRAMs apart
+foreach {group ref count} [list banks fakeram_256x128 [expr {2 * [llength $partitions]}] monitor fakeram_256x64 2] {
+  set srams [get_cells -hierarchical -quiet -filter "ref_name == $ref" *]
+  if {[llength $srams] != $count} {
+    fail "$mode $corner: [llength $srams] $ref found, not $count"
+  }
+  set pins {}
+  foreach sram $srams {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    fail "$mode $corner: no input pin on the $ref"
+  }
+
+  # one path end for each path group, the least slack kept
+  set worst {}
+  foreach end [find_timing_paths -path_delay min -to $pins] {
+    set slack [get_property $end slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {![llength $worst]} {
+    fail "$mode $corner: no hold check at the $ref pins"
+  }
+  lassign $worst slack start endpoint
+  set ok [expr {$slack >= 0.0}]
+  if {!$ok} {
+    incr failed
+  }
+  puts [format "%-5s %s hold  %-7s worst %8.1f ps  %d pins of %d %s  %s" \
+    $mode $corner $group $slack [llength $pins] $count $ref [expr {$ok ? "PASS" : "FAIL"}]]
+  puts [format "      %8.1f  %s -> %s" $slack $start $endpoint]
+}
+
 if {$failed} {
   puts "FAIL flat timing $mode $corner"
   exit 1
