@@ -27,7 +27,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
 # takes about two buffers.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

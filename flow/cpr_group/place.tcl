@@ -24,7 +24,10 @@ detailed_placement
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 detailed_placement
-optimize_mirroring
+
+# No mirroring pass here or in later stages: from the same legal placement
+# it mirrored 3,511 to 3,513 cells from run to run, so the top could not be
+# rebuilt exactly, for 0.3% of wire length.
 check_placement -verbose
 
 estimate_parasitics -placement

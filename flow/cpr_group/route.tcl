@@ -21,7 +21,6 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
 estimate_parasitics -global_routing
