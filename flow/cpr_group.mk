@@ -70,7 +70,7 @@ $(eval $(call group_stamped_stage,tree,$(GROUP_DIR)/placed.odb,tree,$(SUBCARRIER
 $(GROUP_DIR)/stamps/tree: $(SUBCARRIER_VIEWS)/cpr_subcarrier_insertion.txt
 $(eval $(call group_stamped_stage,cts,$(GROUP_DIR)/tree.odb,cts))
 $(eval $(call group_stamped_stage,routed,$(GROUP_DIR)/cts.odb,route))
-$(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.spef,eco))
+$(eval $(call group_stamped_stage,final,$(GROUP_DIR)/routed.spef,eco,flow/cpr_group/extract.tcl))
 
 $(GROUP_DIR)/stamps/routed_spef: $(GROUP_DIR)/routed.odb FORCE
 	@$(GROUP_STAMP) $@ "" $(GROUP_DIR)/routed.odb flow/cpr_group/extract.tcl flow/cpr_group/settings.tcl

@@ -5,28 +5,45 @@ load_built_stage routed
 set block [ord::get_db_block]
 
 read_parasitics $build_dir/routed.spef
-puts "before the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
 
-set before [cell_state]
-global_route -start_incremental
+# Rounds of repair on extracted parasitics, until a round starts clean. In
+# run T6 rebuilt from a clean checkout, one round left hold at -15.9 ps once
+# its nets were routed again and extracted.
+proc eco_clean {} {
+  set checks [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+  return [expr {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && ![string match *VIOLATED* $checks]}]
+}
 
-# Slew is repaired to 20% under the limit, because nets that read 5% under
-# it here came out up to 16 ps over it once rerouted and extracted in run T5.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+for {set round 1} {$round <= 3} {incr round} {
+  puts "before ECO round $round:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+  if {$round > 1 && [eco_clean]} {
+    break
+  }
 
-set changed [legalize_changed $before]
-set touched [unroute_changed $before]
-puts "ECO: [llength $changed] new or resized cells, [llength $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  set before [cell_state]
+  global_route -start_incremental
 
-detailed_route_clean eco
-check_antennas -report_file $build_dir/eco_antennas.rpt
+  # Slew is repaired to 20% under the limit, because nets that read 5% under
+  # it here came out up to 16 ps over it once rerouted and extracted in run T5.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+
+  set changed [legalize_changed $before]
+  set touched [unroute_changed $before]
+  puts "ECO round $round: [llength $changed] new or resized cells, [llength $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+  detailed_route_clean eco
+  check_antennas -report_file $build_dir/eco_antennas.rpt
+
+  save_stage eco_round
+  exec env STAGE=eco_round openroad -no_init -no_splash -exit flow/cpr_group/extract.tcl > $build_dir/eco_extract.log 2>@1
+  read_parasitics $build_dir/eco_round.spef
+}
 
 # Fillers only, because decaps added after routing can break spacing to
 # wires. Each threshold voltage needs its own, since the rows are split by
