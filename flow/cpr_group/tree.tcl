@@ -33,13 +33,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the partitions' clock pins are balanced with the insertion delay of their views
+# The partitions' clock pins are balanced with the insertion delay of their
+# views. Clusters are held to 20 um: at 40 um, 37 registers sat over 20 um
+# from their leaf buffer, and one of them, 30 um away, reached 71.5 ps of
+# clock slew at TT once routed.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 20 \
   -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -319,4 +322,26 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   }
 }
 puts [format "worst register clock slew %.1f ps, %d pins over 55 ps" $worst $slow_pins]
+
+# registers far from their leaf buffer, whose routed clock wire the
+# estimate above undercounts
+set far 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] buffer_x buffer_y
+  foreach iterm [loads_of $net] {
+    set load [$iterm getInst]
+    lassign [$load getLocation] x y
+    if {![is_clock_buffer $load] && ![[$load getMaster] isBlock] && abs($x - $buffer_x) + abs($y - $buffer_y) > [dbu 20.0]} {
+      incr far
+    }
+  }
+}
+puts "registers over 20 um from their leaf buffer: $far"
 save_stage tree
