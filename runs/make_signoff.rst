@@ -1,0 +1,79 @@
+make signoff from a clean checkout
+==================================
+
+``make -k -j3 THREADS=8 signoff`` was run in fresh clones of the repository
+with an empty ``build/`` folder, an empty HOME and only PATH, FLOW_HOME,
+PYTHON_EXE and PDK_ROOT set. Each stage of both levels is keyed on the
+content of its inputs, so a later commit in the same clone rebuilds only the
+stages whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Reached
+     - Result
+   * - C1
+     - a5c8d7e
+     - partition sign-off, top through its ECO stage
+     - ``SIGNOFF PASS cpr_subcarrier: 29 passed``; the top's ECO ended with
+       hold at −15.9 ps, and the run was stopped in the top's sign-off
+   * - C2
+     - 24f2160, ECO stage of 70bc9e0
+     - both sign-off runs, scan shift
+     - ``SIGNOFF PASS cpr_subcarrier: 29 passed``; ``cpr_group`` fails
+       ``clocks`` on one register clock pin (71.5 ps at TT, limit 60);
+       stopped during DRC
+   * - C3
+     - fe3537b, in C2's clone
+     - running
+     - 
+
+Reproducibility
+---------------
+
+The partition of every clean run gave the sign-off figures of run R2 to the
+last digit. The top of C1 differed from run T6, which had been built stage
+by stage from the same commit's scripts. The power grid databases of both
+were byte-identical, and the logs first differed at ``optimize_mirroring``
+in the placement stage (3,513 and 3,512 cells mirrored). Two placement runs
+in one folder then wrote the same DEF up to the mirroring pass and different
+ones after it, and four runs mirrored 3,511 to 3,513 cells. The pass is left
+out of the top's stages since 24f2160, and two placement runs now write
+byte-identical DEF. The stages after placement have not been run twice.
+
+ECO rounds
+----------
+
+In C1 the ECO stage repaired hold to +6.0 ps on the routed parasitics, and
+the same database read −15.9 ps once its nets were routed again and
+extracted. The stage now repeats repair, routing and extraction (each in a
+session of its own) until a round starts clean, at most three times. On the
+routed database of T6 it stopped after one round at the T6 figures. In C2:
+
+.. code-block:: none
+
+   before ECO round 1:  worst slack max 16.47, min -9.02
+   ECO round 1: 58 new or resized cells, 112 nets routed again
+   before ECO round 2:  worst slack max 16.39, min -10.68
+   ECO round 2: 4 new or resized cells, 7 nets routed again
+   before ECO round 3:  worst slack max 16.35, min 7.24
+
+Clock slew
+----------
+
+C2's top failed sign-off on one pin:
+
+.. code-block:: none
+
+   fail slew/func/TT: 71.502 ps (at most 60), u_freq_track.bias[6]$_DFF_P_/CLK; 1 of 2370 pins over
+
+The register sits 30 um from its leaf buffer, whose 16 registers lie in
+three groups across 68 um. The tree stage estimates clock wires on M5 and had
+put the pin under 55 ps at SS. The tree builder's cluster diameter was cut
+from 40 to 20 um for C3, and the tree stage now counts the registers over
+20 um from their leaf buffer. The count stayed at 47, so the builder does
+not hold its clusters to that diameter. What is left is to split such leaf
+nets in ``tree.tcl`` into clusters of the stage's own, each on a copy of the
+leaf buffer.
