@@ -100,6 +100,90 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "leaf clock buffers moved to their registers: $moved_leaves"
+
+# The builder does not hold its clusters to the diameter asked: in the
+# clean-checkout run C2 one leaf drove three groups of registers across
+# 68 um, and a register 30 um from it reached 71.5 ps of slew at TT. Each
+# group of registers within 20 um of its first one past the largest gets a
+# copy of the leaf buffer at its centre, fed from the same net.
+set split_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lappend registers [list {*}[$load getLocation] $iterm]
+  }
+  if {!$leaf || [llength $registers] < 2} {
+    continue
+  }
+  set groups {}
+  set remaining [lsort -integer -index 0 $registers]
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach register $remaining {
+      lassign $register x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= [ord::microns_to_dbu 20.0]} {
+        lappend group $register
+      } else {
+        lappend rest $register
+      }
+    }
+    lappend groups $group
+    set remaining $rest
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+  set input [[$inst findITerm A] getNet]
+  set copy 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach register $group {
+      set x [expr {$x + [lindex $register 0] / [llength $group]}]
+      set y [expr {$y + [lindex $register 1] / [llength $group]}]
+    }
+    if {$copy == 0} {
+      $inst setLocation $x $y
+      incr copy
+      continue
+    }
+    set name [$inst getName]_split$copy
+    incr copy
+    set buffer [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach register $group {
+      set iterm [lindex $register 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_leaves
+  }
+}
+puts "leaf clock buffers added for distant registers: $split_leaves"
 detailed_placement
 estimate_parasitics -placement
 
