@@ -123,10 +123,10 @@ First review
        buffer's net, 45 um from the gate, and lead by 47.7 ps at FF and
        79.6 ps at SS (run R2). The 60 ps first planned would need the gate
        itself to drive them, which delays every register by as much. The
-       monitor SRAMs lead by at least 60 ps at FF, 67.4 ps in run T5
+       monitor SRAMs lead by at least 60 ps at FF, 69.3 ps in run T6
        (specification, Clock distribution).
-     - Sign-off hold at FF, +4.2 ps in the partition (run R2) and +5.1 ps
-       at the top (run T5). ``make check-flat-timing`` gives the worst hold
+     - Sign-off hold at FF, +4.2 ps in the partition (run R2) and +5.8 ps
+       at the top (run T6). ``make check-flat-timing`` gives the worst hold
        at the bank pins and at the monitor SRAM pins in every session and
        fails on a negative one (+35.1 and +48.1 ps at FF, run T6).
        ``make check-clocks`` reports the bank lead and fails on a monitor

@@ -612,13 +612,14 @@ first planned, but it would delay every register by about as much, and the
 hierarchy's insertion budget would pay for it. Hold at the bank pins is met by
 hold repair instead.
 
-The partition's registers see a mean insertion of 267 ps at SS with a spread
-of 24 ps (run R2). The hierarchy allows 595 ps of insertion and 100 ps of
-skew, so the top's tree to the partition clock pins has about 330 ps and
-76 ps left at SS. The top's registers and the partitions' clock pins are
-balanced together.
+The partition's registers see a mean insertion of 233.1 ps at SS, from
+220.9 to 243.8 ps, with the clock port undriven as in the views (run R2).
+The partition flow writes these figures beside its views, and the top's tree
+balances each partition clock pin so that this mean meets the mean of the
+top's own registers. The hierarchy allows 595 ps of insertion and 100 ps of
+skew. The top of run T6 gives 492.2 ps and 61.7 ps at SS.
 
 The monitor SRAMs hang on the monitor gate through one buffer, and the gate
 is moved up its branch until they lead the earliest register that feeds them
-by at least 60 ps at FF. They lead by 67.4 ps at FF and 107.9 ps at SS
-(run T5).
+by at least 60 ps at FF. They lead by 69.3 ps at FF and 115.4 ps at SS
+(run T6).
