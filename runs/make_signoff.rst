@@ -27,8 +27,16 @@ stages whose inputs changed.
        stopped during DRC
    * - C3
      - fe3537b, in C2's clone
-     - running
-     - 
+     - top's tree stage
+     - stopped once its tree still left 47 registers over 20 um from their
+       leaf buffer
+   * - C4
+     - 4ff2476, in C2's clone
+     - top's ECO rounds at the time of this record
+     - tree: 17 leaf buffer copies, no register over 20 um from its leaf;
+       global route without overflow; ECO round 1 from −2.61 ps setup and
+       −0.11 ps hold (52 cells, 101 nets), round 2 from −2.74 ps and
+       +3.92 ps (11 cells, 22 nets)
 
 Reproducibility
 ---------------
@@ -74,6 +82,9 @@ three groups across 68 um. The tree stage estimates clock wires on M5 and had
 put the pin under 55 ps at SS. The tree builder's cluster diameter was cut
 from 40 to 20 um for C3, and the tree stage now counts the registers over
 20 um from their leaf buffer. The count stayed at 47, so the builder does
-not hold its clusters to that diameter. What is left is to split such leaf
-nets in ``tree.tcl`` into clusters of the stage's own, each on a copy of the
-leaf buffer.
+not hold its clusters to that diameter. Since 4ff2476 ``tree.tcl`` splits
+each leaf net into groups of registers within 20 um of the group's first,
+and hangs every group past the largest on a copy of the leaf buffer at its
+centre, fed from the same net. On the placement of C4 it made 17 copies and
+left no register over 20 um from its leaf, with the worst estimated clock
+slew at 55.1 ps at SS.
