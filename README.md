@@ -38,8 +38,10 @@ Open:
   leaf clusters up to 68 um wide, and a register 30 um from its leaf buffer
   reached 71.5 ps at TT once routed, where the placement estimate had it
   under 55 ps at SS. Holding the clusters to 20 um (fe3537b) left 47
-  registers over 20 um from their leaf. The fix that remains is to split
-  each leaf net into clusters of its own in `tree.tcl`.
+  registers over 20 um from their leaf, so `tree.tcl` now splits such leaf
+  nets onto copies of their buffer (4ff2476), which leaves none. The
+  clean-checkout run with it (C4 in `runs/make_signoff.rst`) had not
+  finished when this was written.
 * Run T6 can't be rebuilt exactly. Its placement stage ran
   `optimize_mirroring`, which mirrors a different set of cells in every run
   from the same legal placement (3,511 to 3,513 cells in four runs), so the
