@@ -10,6 +10,8 @@ all: cpr_subcarrier-place cpr_group-place
 include flow/cpr_subcarrier.mk
 include flow/cpr_group.mk
 include flow/checks.mk
+include flow/cpr_group_south.mk
+include flow/handoff.mk
 
 vectors:
 	python3 model/gen_cases.py

@@ -40,3 +40,40 @@ check-flat-timing:
 
 check-clocks:
 	$(FLAT_CHECK) clocks
+
+# South revision: the ECO's routed top with its own constraints, on the
+# routed partition of the base
+SOUTH_DIR ?= $(BUILD)/cpr_group_south
+SOUTH_SDC_DIR := constraints/cpr_group_south
+SOUTH_SUBCARRIER_DB := $(BUILD)/cpr_subcarrier/final.odb
+SOUTH_SUBCARRIER_SPEF := $(BUILD)/cpr_subcarrier/views/cpr_subcarrier_TT.spef
+SOUTH_FLAT_CHECK = TOP_NETLIST=$(SOUTH_DIR)/final.v TOP_SPEF=$(SOUTH_DIR)/final.spef SDC_DIR=$(SOUTH_SDC_DIR) \
+  FLAT_OUT=$(BUILD)/flat_south bash scripts/flat_timing.sh
+SOUTH_CHECKS := check-scan-south check-vt-south check-idle-power-south check-flat-timing-south \
+  check-clocks-south check-clock-revision check-floorplan-south
+
+.PHONY: $(SOUTH_CHECKS)
+
+check-scan-south:
+	SCAN_DIR=$(BUILD)/dft/scan_cpr_group_south bash scripts/scan_shift.sh cpr_group $(SOUTH_DIR)/final.odb $(SOUTH_SUBCARRIER_DB)
+
+check-vt-south:
+	$(CHECK_OPENROAD) -db $(SOUTH_DIR)/final.odb scripts/vt_share.tcl
+
+check-idle-power-south:
+	POWER_DIR=$(BUILD)/dft/power_south bash scripts/idle_power.sh -s $(SOUTH_DIR)/final.spef -p $(SOUTH_SUBCARRIER_SPEF) \
+	  $(SOUTH_DIR)/final.odb $(SOUTH_SUBCARRIER_DB)
+
+check-flat-timing-south:
+	$(SOUTH_FLAT_CHECK) timing
+
+check-clocks-south:
+	$(SOUTH_FLAT_CHECK) clocks
+
+# figures of the two clock checks, the base's from make check-clocks
+check-clock-revision:
+	tclsh scripts/clock_revision.tcl $(BUILD)/flat $(TOP_NETLIST) $(BUILD)/flat_south $(SOUTH_DIR)/final.v
+
+check-floorplan-south:
+	REVISION=south TOP_DB=$(SOUTH_DIR)/final.odb BASE_DB=$(BUILD)/cpr_group/final.odb PARTITION_DB=$(SOUTH_SUBCARRIER_DB) \
+	  PIN_ORDER=$(BUILD)/pin_order/cpr_group_south.txt openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl

@@ -1,4 +1,14 @@
-set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "build/cpr_group/placed.odb"}]
+# REVISION=south checks the south-edge revision against the routed base
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision ni {base south}} {
+  puts "FAIL REVISION is base or south, not $revision"
+  exit 1
+}
+set top_level [expr {$revision eq "south" ? "cpr_group_south" : "cpr_group"}]
+set top_default [expr {$revision eq "south" ? "build/cpr_group_south/final.odb" : "build/cpr_group/placed.odb"}]
+set top_db [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : $top_default}]
+set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "build/cpr_group/final.odb"}]
+set pin_order [expr {[info exists ::env(PIN_ORDER)] ? $::env(PIN_ORDER) : "build/pin_order/cpr_group_south.txt"}]
 set top_config [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) : "flow/cpr_group/config.mk"}]
 set partition_db [expr {[info exists ::env(PARTITION_DB)] ? $::env(PARTITION_DB) : "build/cpr_subcarrier/placed.odb"}]
 set partition_config [expr {[info exists ::env(PARTITION_CONFIG)] ? $::env(PARTITION_CONFIG) : "flow/cpr_subcarrier/config.mk"}]
@@ -236,6 +246,22 @@ proc check_chains {level block chains} {
   return $traced
 }
 
+# layers that a routed wire runs on, read from its encoded paths and vias
+set wire_decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set on_layer [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+  set layers {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $on_layer} {
+      dict set layers [$decoder getLayer] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 proc check_routing_layers {level block config top supply} {
   set max [setting $config MAX_ROUTING_LAYER]
   result $level "top routing layer" [expr {$max eq $top}] "MAX_ROUTING_LAYER is '$max', target $top"
@@ -250,15 +276,15 @@ proc check_routing_layers {level block config top supply} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [odb::getWireShapes $wire] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
+    foreach layer [wire_layers $wire] {
+      if {[$layer getRoutingLevel] > $top_number} {
         lappend bad [$net getName]
         break
       }
     }
   }
   result $level "signal wires up to $top" [expr {![llength $bad]}] "[llength $bad] nets above it"
+  set bad {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
@@ -373,8 +399,143 @@ proc check_partition {db config} {
   check_routing_layers $level $block $config M6 {M6}
 }
 
+# The south revision's output bus lies on the east half of the south edge,
+# bit 0 at the west end and valid and pilot at the east end.
+proc check_south_outputs {level block names} {
+  lassign [box_um $block [$block getDieArea]] dx0 dy0 dx1 dy1
+  set centre [expr {($dx0 + $dx1) / 2}]
+  set ok 1
+  set last -1
+  set bad {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set ok 0
+      lappend bad "$name missing"
+      continue
+    }
+    lassign [pin_place $block $bterm] edge layer x y
+    if {$edge ne "south" || $layer ne "M7" || $x <= $last || $x < $centre || $x > $dx1} {
+      set ok 0
+      lappend bad [format "%s on %s %s at %.3f" $name $edge $layer $x]
+    }
+    set last $x
+  }
+  result $level "sym_out order" $ok \
+    "bit 0 at the west end of the east half of the south edge, valid and pilot at the east end, on M7[expr {$ok ? "" : ", [llength $bad] out of order [lrange $bad 0 3]"}]"
+}
+
+# every shape of a pin, as layer and box in um
+proc pin_boxes {block bterm} {
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] {*}[box_um $block $box]]
+    }
+  }
+  return [lsort $boxes]
+}
+
+# Every pin but the output bus, every macro and every partition stand where
+# the base has them.
+proc check_against_base {level block base_path} {
+  if {[catch {open_level $base_path} base]} {
+    result $level "pins as in the base" 0 "cannot read the base: $base"
+    return
+  }
+  set base_block [[$base getChip] getBlock]
+  set moved {}
+  set count 0
+  foreach bterm [$base_block getBTerms] {
+    set name [$bterm getName]
+    if {[string match sym_out_* $name]} {
+      continue
+    }
+    incr count
+    set other [$block findBTerm $name]
+    if {$other eq "NULL" || [pin_boxes $block $other] ne [pin_boxes $base_block $bterm]} {
+      lappend moved $name
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$base_block findBTerm [$bterm getName]] eq "NULL"} {
+      lappend moved "[$bterm getName] (new)"
+    }
+  }
+  result $level "pins as in the base" [expr {$count > 0 && ![llength $moved]}] \
+    "$count pins besides sym_out_* compared with $base_path, [llength $moved] differ [lrange $moved 0 3]"
+
+  set moved {}
+  set count 0
+  foreach inst [$base_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr count
+    set other [$block findInst [$inst getName]]
+    if {$other eq "NULL" || [[$other getMaster] getName] ne [[$inst getMaster] getName]
+        || [$other getOrient] ne [$inst getOrient] || [$other getLocation] ne [$inst getLocation]} {
+      lappend moved [$inst getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$base_block findInst [$inst getName]] eq "NULL"} {
+      lappend moved "[$inst getName] (new)"
+    }
+  }
+  result $level "macros and partitions as in the base" [expr {$count > 0 && ![llength $moved]}] \
+    "$count compared, [llength $moved] differ [lrange $moved 0 3]"
+}
+
+# The pin-order file handed over must list every pin as the database has it.
+proc check_pin_order {level block db_path path} {
+  if {![file exists $path]} {
+    result $level "pin order file" 0 "$path does not exist"
+    return
+  }
+  if {[file mtime $path] < [file mtime $db_path]} {
+    result $level "pin order file" 0 "$path is older than $db_path"
+    return
+  }
+  set handle [open $path]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  set listed {}
+  set bad {}
+  if {[lindex $lines 0] ne "pin edge layer x y"} {
+    lappend bad "header '[lindex $lines 0]'"
+  }
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 5 || ![string is double [lindex $line 3]] || ![string is double [lindex $line 4]]} {
+      lappend bad "line '$line'"
+      continue
+    }
+    dict set listed [lindex $line 0] [lrange $line 1 end]
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    incr count
+    if {![dict exists $listed $name]} {
+      lappend bad "$name missing"
+      continue
+    }
+    lassign [dict get $listed $name] edge layer x y
+    lassign [pin_place $block $bterm] pin_edge pin_layer pin_x pin_y
+    if {$edge ne $pin_edge || $layer ne $pin_layer || abs($x - $pin_x) > 0.002 || abs($y - $pin_y) > 0.002} {
+      lappend bad "$name listed on $edge $layer at $x $y"
+    }
+    dict unset listed $name
+  }
+  foreach name [dict keys $listed] {
+    lappend bad "$name not in the database"
+  }
+  result $level "pin order file" [expr {![llength $bad]}] "$count pins against $path, [llength $bad] differ [lrange $bad 0 3]"
+}
+
 proc check_top {db config} {
-  set level cpr_group
+  global revision top_level top_db base_db pin_order
+  set level $top_level
   set block [[$db getChip] getBlock]
   set die [box_um $block [$block getDieArea]]
   set core [box_um $block [$block getCoreArea]]
@@ -450,8 +611,8 @@ proc check_top {db config} {
   result $level "cells in the spine" [expr {!$bad_spine}] "$bad_spine cells below the spine"
   result $level "SRAM keep-out" [expr {!$bad_sram}] "$bad_sram cells in a halo"
 
-  # M7 over the reserved partitions
-  foreach name [setting $config RESERVED_M7] {
+  # M7 over the reserved partitions, which the south revision takes for the output bus
+  foreach name [expr {$revision eq "south" ? {} : [setting $config RESERVED_M7]}] {
     set inst [$block findInst $name]
     set covered 0
     if {$inst ne "NULL"} {
@@ -476,6 +637,9 @@ proc check_top {db config} {
     core_clk north {M5 M7} core_rst_n north {M5 M7} ring_rst_n north {M5 M7}
     scan_* north {M5 M7} test_mode north {M5 M7}
   } {
+    if {$pattern eq "sym_out_*" && $revision eq "south"} {
+      lassign {south M7} edge layers
+    }
     check_side $level $block $pattern $edge $layers
   }
   foreach {direction} {in out} {
@@ -484,6 +648,10 @@ proc check_top {db config} {
       lappend names "sym_${direction}_data\[$bit\]"
     }
     lappend names {*}[expr {$direction eq "in" ? {sym_in_valid sym_in_block} : {sym_out_valid sym_out_pilot}}]
+    if {$direction eq "out" && $revision eq "south"} {
+      check_south_outputs $level $block $names
+      continue
+    }
     set ok 1
     set last -1
     foreach name $names {
@@ -523,10 +691,16 @@ proc check_top {db config} {
   result $level "chain domains" [expr {![llength $mixed]}] "[llength $mixed] elements out of domain [lrange $mixed 0 3]"
 
   check_routing_layers $level $block $config M7 [setting $config SUPPLY_LAYERS]
+
+  if {$revision eq "south"} {
+    puts "NOTE $level: M7 over [setting $config RESERVED_M7] is not checked, since the revision routes the output bus there"
+    check_against_base $level $block $base_db
+    check_pin_order $level $block $top_db $pin_order
+  }
 }
 
 foreach {level path config procedure} [list cpr_subcarrier $partition_db $partition_config check_partition \
-    cpr_group $top_db $top_config check_top] {
+    $top_level $top_db $top_config check_top] {
   if {[catch {
     set db [open_level $path]
     $procedure $db $config

@@ -27,7 +27,7 @@ for file in "$db" $partition_db $netlist; do
   [ -f "$file" ] || { echo "FAIL scan shift: $file does not exist" >&2; exit 1; }
 done
 
-out=build/dft/scan_$level
+out=${SCAN_DIR:-build/dft/scan_$level}
 rm -rf "$out"
 mkdir -p "$out"
 openroad_run() {

@@ -1,0 +1,23 @@
+# Hand-off views of the partition and of both revisions of the top, from
+# their routed databases. Run after the databases are built.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-cpr_subcarrier handoff-base handoff-south signoff-south
+
+handoff: handoff-cpr_subcarrier handoff-base handoff-south
+
+handoff-cpr_subcarrier:
+	bash scripts/handoff.sh cpr_subcarrier $(BUILD)/cpr_subcarrier $(HANDOFF)/cpr_subcarrier
+
+handoff-base:
+	bash scripts/handoff.sh cpr_group $(BUILD)/cpr_group constraints/cpr_group $(HANDOFF)/base
+
+handoff-south:
+	bash scripts/handoff.sh cpr_group $(SOUTH_DIR) $(SOUTH_SDC_DIR) $(HANDOFF)/south
+
+# the whole sign-off run of the south revision and every project check on it
+signoff-south:
+	status=0; \
+	signoff run signoff/cpr_group_south.toml --out $(BUILD)/signoff/cpr_group_south || status=1; \
+	for check in pin-order $(SOUTH_CHECKS) check-south-changes; do $(MAKE) $$check || status=1; done; \
+	exit $$status
