@@ -32,11 +32,11 @@ stages whose inputs changed.
        leaf buffer
    * - C4
      - 4ff2476, in C2's clone
-     - top's ECO rounds at the time of this record
-     - tree: 17 leaf buffer copies, no register over 20 um from its leaf;
-       global route without overflow; ECO round 1 from −2.61 ps setup and
-       −0.11 ps hold (52 cells, 101 nets), round 2 from −2.74 ps and
-       +3.92 ps (11 cells, 22 nets)
+     - both sign-off runs, scan, SLVT, flat timing, clocks
+     - ``SIGNOFF PASS cpr_subcarrier: 29 passed``; ``cpr_group`` 28 passed,
+       failed on the clock slew row left in ``signoff/pending`` (nothing
+       failed under it any more) and on the recorded wire length (2.3%
+       shorter than run T5's); every other check passed
 
 Reproducibility
 ---------------
@@ -88,3 +88,44 @@ and hangs every group past the largest on a copy of the leaf buffer at its
 centre, fed from the same net. On the placement of C4 it made 17 copies and
 left no register over 20 um from its leaf, with the worst estimated clock
 slew at 55.1 ps at SS.
+
+Run C4
+------
+
+Tree: 17 copies of leaf buffers, no register over 20 um from its leaf.
+Global route without overflow. ECO round 1 from −2.61 ps setup and −0.11 ps
+hold (52 cells, 101 nets), round 2 from −2.74 ps and +3.92 ps (11 cells,
+22 nets), round 3 started clean. The top's sign-off figures:
+
+.. code-block:: none
+
+   figures: synth_cells=10916 die_area_um2=76425 core_area_um2=75246 cell_area_um2=2216.6
+     wire_length_um=3.273e+05 power_mw=141.09 period_ns=0.888 setup_slack_ns=0.010234
+     hold_slack_ns=0.006843 timed_endpoints=12558
+   pass slew/func/TT: 22.121 ps (at most 60), collect_phase[87]$_DFFE_PP_/CLK; 0 of 2370 pins over
+   pass drop/VDD: 2.2359 % (at most 2.5); drop/VSS: 1.914 % (at most 2.5)
+   fail pending/slew/*/TT: nothing fails under the pending row cpr_group:clocks:slew/*/TT: remove the row
+   fail wire_length_um: 3.273e+05, recorded as 3.3498e+05 (within 6.7e+03)
+
+The pending row was removed at 483a3b8, and a whole run with ``--record``
+was started on C4's database at that commit. The project checks on C4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-flat-timing``
+     - func setup +6.4 ps at SS, hold +6.8 ps at FF; shift +620.2 ps and
+       +6.8 ps; SRAM pin hold +35.1 ps (banks) and +54.6 ps (monitor) at FF;
+       passes
+   * - ``make check-clocks``
+     - skew 57.6 ps at SS and 50.7 ps at FF, insertion 490.3 and 311.3 ps,
+       monitor SRAM lead 74.1 ps at FF, bank lead 47.7 ps at FF (reported);
+       passes
+   * - ``make check-scan``
+     - 4 and 17 chains shift their traced length; passes
+   * - ``make check-vt``
+     - SLVT 24.3% and 5.7%; passes
+   * - ``make check-idle-power``, ``check-floorplan``, ``xcheck``
+     - still running when this was written
