@@ -19,38 +19,36 @@ partition's own layout is in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The partition passes its whole sign-off
-run from a clean checkout. The top passed its whole sign-off run on the
-database of run T6, built stage by stage, but `make signoff` from a clean
-checkout does not yet give `SIGNOFF PASS` for it, and the south-edge
-revision is not finished. Release 1.0 is not made.
+The design is **not signed off** yet. The partition passes its whole
+sign-off run from a clean checkout. The top passed its whole sign-off run on
+the database of run T6, built stage by stage, and `make signoff` from a
+clean checkout (run C4, build at 4ff2476) passed every check of the top but
+two: a row left in `signoff/pending` under which nothing failed any more, and
+the recorded wire length, which moved 2.3%. The row is gone (483a3b8) and a
+whole run with `--record` on C4's database was started; its verdict is not
+in this commit. The south-edge revision is not finished. Release 1.0 is not
+made.
 
 | Level | Database | Whole sign-off run |
 |---|---|---|
-| `cpr_subcarrier` | `make signoff` from a clean checkout at 24f2160 (same figures as run R2) | `SIGNOFF PASS`, 29 passed |
+| `cpr_subcarrier` | `make signoff` from a clean checkout, runs C2 and C4 (same figures as run R2) | `SIGNOFF PASS`, 29 passed |
 | `cpr_group`, base | run T6, stage by stage (flow at 88fcec4) | `SIGNOFF PASS`, 30 passed |
-| `cpr_group`, base | `make signoff` from a clean checkout at 70bc9e0 | fails `clocks`: one register clock pin at 71.5 ps of slew at TT (limit 60) |
+| `cpr_group`, base | run C4, `make signoff` from a clean checkout (4ff2476) | 28 passed, fails the stale pending row and the record |
 | `cpr_group`, south | ECO on the routed base (`eco/`) | not run to the end |
 
 Open:
 
-* Clock slew at one register (`signoff/pending`). The tree builder leaves
-  leaf clusters up to 68 um wide, and a register 30 um from its leaf buffer
-  reached 71.5 ps at TT once routed, where the placement estimate had it
-  under 55 ps at SS. Holding the clusters to 20 um (fe3537b) left 47
-  registers over 20 um from their leaf, so `tree.tcl` now splits such leaf
-  nets onto copies of their buffer (4ff2476), which leaves none. The
-  clean-checkout run with it (C4 in `runs/make_signoff.rst`) had not
-  finished when this was written.
-* Run T6 can't be rebuilt exactly. Its placement stage ran
-  `optimize_mirroring`, which mirrors a different set of cells in every run
-  from the same legal placement (3,511 to 3,513 cells in four runs), so the
-  top built from a clean checkout differed from T6 from placement on. The
-  pass is now left out (24f2160), and two placement runs give byte-identical
-  DEF. The later stages have not been run twice to show the same.
+* The top's whole sign-off run on C4's database with the pending row
+  removed and `--record` (`runs/make_signoff.rst`).
 * The south-edge revision: the ECO script moves the 514 output pins to the
   east half of the south edge and routes them, but its repair round, its
   sign-off configuration and its checks have not been run to the end.
+* Run T6 can't be rebuilt exactly. Its placement stage ran
+  `optimize_mirroring`, which mirrors a different set of cells in every run
+  from the same legal placement, so the top built from a clean checkout
+  differed from T6 from placement on. The pass is now left out (24f2160),
+  and two placement runs give byte-identical DEF. The later stages have not
+  been run twice to show the same.
 * The top's path to each partition's `active` pin takes 267.8 to 328.1 ps,
   over the 30% share (266.4 ps) that the plan gives the top. The gating
   check at the partition's root gate passes by 165.7 ps or more in flat
@@ -68,12 +66,12 @@ the hierarchy, idle power and the SLVT share.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps, top +25.4 ps (sign-off); flat +25.4 ps | partition at 24f2160, T6 |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps, top +5.8 ps (sign-off); flat +5.8 ps | partition at 24f2160, T6 |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +25.4 ps (T6) and +10.2 ps (C4) at sign-off; flat +25.4 ps (T6) and +6.4 ps (C4) | C4, T6 |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +5.8 ps (T6) and +6.8 ps (C4) at sign-off; flat +5.8 ps (T6) and +6.8 ps (C4) | C4, T6 |
 | Ring clock 100 MHz, scan shift 100 MHz | shift setup flat +605.8 ps at SS | T6 |
 | Symbol budgets 40% (base), 50% (south); feedback 55%, ring 50% | base in its sign-off SDCs; base timed at 50%: `sym_in_*` +53.3 ps setup and +22.5 ps hold, `sym_out_*` +215.7 and +47.8 ps | T6 |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 61.7 and 492.2 ps at SS, 53.9 and 311.8 ps at FF (`make check-clocks`) | T6 |
-| Register clock slew 60 ps at TT | 49.8 ps (T6); 71.5 ps on one pin (clean checkout, 70bc9e0) | T6, 70bc9e0 |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 61.7 and 492.2 ps at SS, 53.9 and 311.8 ps at FF (T6); 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF (C4) | T6, C4 |
+| Register clock slew 60 ps at TT | 49.8 ps (T6); 71.5 ps on one pin (C2, before the leaf split); 22.1 ps (C4) | T6, C2, C4 |
 | SRAM clock lead (plan) | partition banks 47.7 ps at FF and 79.6 ps at SS (reported), monitor SRAMs 69.3 ps at FF (at least 60) | T6 |
 | Idle standard-cell power at most 15% of full load | 2.5% (2.01 of 81.30 mW at TT, routed, propagated clocks; estimate) | T6 |
 | SLVT at most 35% of cells | partition 24.3%, top's own cells 5.6% (`make check-vt`) | T6 |
