@@ -141,6 +141,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,227.8
      - ``cpr_group_tree.rst``
+   * - C4
+     - 4ff2476
+     - cpr_group
+     - clean checkout, routed, ECO, GDS, sign-off
+     - +10.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,216.6
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -166,3 +177,6 @@ T6 is the top rebuilt from synthesis with the partitions balanced on their
 registers' mean insertion, the tree's leaf moves taking the dummy loads
 along, and no clock buffer in the ECO stage. The partition was rebuilt from
 the same scripts on a new machine for it and gave R2's figures exactly.
+C4 is the top built by ``make signoff`` from a clean checkout, with the
+mirroring pass left out, ECO rounds on extracted parasitics and the leaf
+nets split by distance.
