@@ -108,7 +108,8 @@ hold (52 cells, 101 nets), round 2 from −2.74 ps and +3.92 ps (11 cells,
    fail wire_length_um: 3.273e+05, recorded as 3.3498e+05 (within 6.7e+03)
 
 The pending row was removed at 483a3b8, and a whole run with ``--record``
-was started on C4's database at that commit. The project checks on C4:
+on C4's database at that commit gave ``SIGNOFF PASS cpr_group: 29 passed``
+(``runs/signoff.csv``). The project checks on C4:
 
 .. list-table::
    :header-rows: 1

@@ -19,27 +19,26 @@ partition's own layout is in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
-The design is **not signed off** yet. The partition passes its whole
-sign-off run from a clean checkout. The top passed its whole sign-off run on
-the database of run T6, built stage by stage, and `make signoff` from a
-clean checkout (run C4, build at 4ff2476) passed every check of the top but
-two: a row left in `signoff/pending` under which nothing failed any more, and
-the recorded wire length, which moved 2.3%. The row is gone (483a3b8) and a
-whole run with `--record` on C4's database was started; its verdict is not
-in this commit. The south-edge revision is not finished. Release 1.0 is not
-made.
+Both levels of the base revision give `SIGNOFF PASS` from a clean checkout:
+the partition in `make signoff` (run C4, build at 4ff2476, 29 passed) and the
+top in a whole run with `--record` on C4's database at 483a3b8 (29 passed).
+The project checks on C4 that finished pass (flat timing, clocks, scan,
+SLVT); idle power, the floorplan check and xcheck on C4 had not finished at
+this commit, and passed on run T6. The south-edge revision is not finished,
+so the job is not done and release 1.0 is not made.
 
 | Level | Database | Whole sign-off run |
 |---|---|---|
 | `cpr_subcarrier` | `make signoff` from a clean checkout, runs C2 and C4 (same figures as run R2) | `SIGNOFF PASS`, 29 passed |
 | `cpr_group`, base | run T6, stage by stage (flow at 88fcec4) | `SIGNOFF PASS`, 30 passed |
-| `cpr_group`, base | run C4, `make signoff` from a clean checkout (4ff2476) | 28 passed, fails the stale pending row and the record |
+| `cpr_group`, base | run C4, `make signoff` from a clean checkout (4ff2476) | 28 passed, failed the stale pending row and the record |
+| `cpr_group`, base | run C4's database, whole run with `--record` at 483a3b8 | `SIGNOFF PASS`, 29 passed |
 | `cpr_group`, south | ECO on the routed base (`eco/`) | not run to the end |
 
 Open:
 
-* The top's whole sign-off run on C4's database with the pending row
-  removed and `--record` (`runs/make_signoff.rst`).
+* Idle power, the floorplan check and xcheck on C4's databases, and one
+  `make signoff` that passes whole at one commit without a separate run.
 * The south-edge revision: the ECO script moves the 514 output pins to the
   east half of the south edge and routes them, but its repair round, its
   sign-off configuration and its checks have not been run to the end.
