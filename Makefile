@@ -23,10 +23,11 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
-# Every level to GDS, the whole sign-off run of each, and the project's own
-# checks. With make -k -j3 the partition's sign-off runs beside the top's
-# flow, and the checks beside the top's sign-off.
-signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group
+# Every level and both revisions of the top to GDS, the whole sign-off run of
+# each, and the project's own checks. With make -k -j3 the partition's
+# sign-off runs beside the top's flow, the base's checks beside its sign-off
+# and the south revision's ECO.
+signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group signoff-south check-clock-revision
 
 signoff-cpr_subcarrier: cpr_subcarrier-route cpr_subcarrier-views
 	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier

@@ -70,8 +70,9 @@ check-flat-timing-south:
 check-clocks-south:
 	$(SOUTH_FLAT_CHECK) clocks
 
-# figures of the two clock checks, the base's from make check-clocks
-check-clock-revision:
+# figures of the two clock checks, the base's from make check-clocks; in
+# make signoff, after both
+check-clock-revision: $(if $(filter signoff,$(MAKECMDGOALS)),checks-cpr_group signoff-south)
 	tclsh scripts/clock_revision.tcl $(BUILD)/flat $(TOP_NETLIST) $(BUILD)/flat_south $(SOUTH_DIR)/final.v
 
 check-floorplan-south:

@@ -16,8 +16,9 @@ handoff-south:
 	bash scripts/handoff.sh cpr_group $(SOUTH_DIR) $(SOUTH_SDC_DIR) $(HANDOFF)/south
 
 # the whole sign-off run of the south revision and every project check on it
-signoff-south:
+# but the comparison of clocks with the base, which waits for the base's checks
+signoff-south: cpr_group_south-route cpr_subcarrier-views
 	status=0; \
 	signoff run signoff/cpr_group_south.toml --out $(BUILD)/signoff/cpr_group_south || status=1; \
-	for check in pin-order $(SOUTH_CHECKS) check-south-changes; do $(MAKE) $$check || status=1; done; \
+	for check in pin-order $(filter-out check-clock-revision,$(SOUTH_CHECKS)) check-south-changes; do $(MAKE) $$check || status=1; done; \
 	exit $$status
