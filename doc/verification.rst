@@ -115,6 +115,86 @@ Known weaknesses
          next block estimate, at least 121 cycles later, so from the next
          cycle on the register holds the right powers, before the monitor
          writes them at ``fb_valid``.
+* Six mutants survive the partition's mutants check, and no input that the
+  specification allows makes any of them change an output. The run was
+  ``signoff run signoff/cpr_subcarrier.toml`` on the RTL, bench and cases of
+  commit caa1adf. It caught 26 of 30 mutants over all modules and 18 of 20 in
+  control logic, two more being proved equivalent. Every mutant is placed in
+  ``u_subcarrier0``. Cycles below are those of the specification's latency
+  table (section Latency), with block k starting at cycle 0 at the partition
+  input register.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 35 65
+
+     * - Survivor
+       - Why no test catches it
+     * - 8: the enable of the root clock gate stuck at 1
+       - The gate only saves power. While ``active`` is low the partition
+         receives no accepted beat and no estimate, its valid pipelines are
+         empty, and every register either holds an idle value or is a data
+         register that is loaded again on the edge that loads its valid. The
+         top raises ``active`` one cycle before the first accepted beat
+         reaches a partition and keeps it high for 255 cycles after the last
+         one. The last output beat leaves 240 cycles after that beat, and the
+         last estimate reaches the partition at most 26 cycles after it, so
+         a clock that never stops changes no output. Only the power changes,
+         which the mutants check does not measure.
+     * - 15: the next value of ``current_valid`` in the interpolator
+         inverted, reset value included
+       - The register is loaded only at the marker of a first block and read
+         only at a centroid. With its next value inverted, it flips on every
+         edge on which it is not loaded. The centroid of a block comes
+         exactly 60 cycles after its marker and 128 cycles after the
+         centroid before it, because positions count accepted beats and a
+         gap in valid ends the assignment. A read therefore follows the
+         last load by 59 + 128n further edges, an odd number, so the
+         register holds the right value at every read. ``active`` stays
+         high from before the marker to after the last centroid, so the
+         partition clock runs through. After a core reset the first marker
+         at the interpolator is always that of a first block, so it loads
+         the register before any centroid reads it.
+     * - 17: bit 6 of the second waiting block number stuck at 1
+       - The second slot of the queue of block numbers is never valid. A
+         number waits from the correlator sum (cycle 249 for block k+1)
+         until the estimate reaches the partition estimate register at
+         cycle 274. Two blocks reach pilot 120 at least 121 cycles apart,
+         because a marker before pos 121 leaves the earlier block without an
+         estimate. Every block that reaches pilot 120 gets its estimate,
+         since all four partitions pulse ``blk_valid`` together. A core
+         reset clears the queue one cycle after it clears the top's
+         estimation chain, so no estimate from before a reset is matched to
+         a later block.
+     * - 22: bit 7 of the next value of ``current_block`` inverted
+       - As for 15, bit 7 flips on every edge without a load. The register
+         is loaded at the marker of a first block and at a centroid that
+         takes an estimate, and read only at a centroid, 59 or 127 + 128n
+         edges after its last load. Both counts are odd, so bit 7 is right
+         at every read.
+     * - 92: ``held_keep[1]`` not cleared when the second held estimate is
+         taken
+       - The mutant keeps the second held estimate after it is taken, and
+         the interpolator never holds two. The top's survivor 94 faults the
+         same term the other way, and the same argument holds. An estimate
+         that continues its assignment is held from cycle 276 to 290, and
+         that of a first block from cycle 148 to 230 of its own block. The
+         next estimate is held at least 121 cycles later, from cycle 404 or
+         269 respectively.
+     * - 93: the valid bit of the second waiting block number stuck at 0
+         when a number is added
+       - The mutant only matters when a number is added while another still
+         waits, which never happens, as shown for 17.
+
+  The arguments for 17, 92 and 93 rely on a core reset clearing the
+  queues of waiting numbers and held estimates. No bench case resets the
+  core within 60 cycles after pilot 120 of a block, while its number waits
+  or its estimate is held, because the reference model refuses a reset
+  there.
+* The testbench measures ``latency_cycles`` from the first marker to the
+  first valid output beat. In a case whose first assignment is cut by a core
+  reset before any beat leaves, it would report a wrong figure. No case of
+  ``tests/cases`` does this.
 * The feedback timing is checked only to within 60 cycles after pilot 120,
   since the specification fixes no delay.
 * A fetch on the address being captured passes with the old or the new word,
