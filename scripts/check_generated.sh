@@ -12,5 +12,6 @@ diff -q rtl/cpr_sine_table_pkg.sv "$out/cpr_sine_table_pkg.sv"
 
 python3 model/test_cpr_model.py
 python3 model/gen_cases.py --out "$out/cases"
-diff -rq tests/cases "$out/cases"
+# tests/cases/layout holds the layout checks' bad inputs, not bench cases
+diff -rq -x layout tests/cases "$out/cases"
 echo "generated files match their generators"
