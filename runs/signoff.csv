@@ -16,6 +16,23 @@ cpr_group,setup_slack_ns,0.010234
 cpr_group,synth_cells,10916
 cpr_group,timed_endpoints,12558
 cpr_group,wire_length_um,327302
+cpr_group_south,bench_latency_cycles,240
+cpr_group_south,bench_load_end_ns,4926
+cpr_group_south,bench_load_start_ns,835
+cpr_group_south,bench_symbols_per_cycle,16
+cpr_group_south,cell_area_um2,2217.02
+cpr_group_south,core_area_um2,75246.3
+cpr_group_south,die_area_um2,76424.9
+cpr_group_south,excepted_endpoints,478
+cpr_group_south,exceptions,10
+cpr_group_south,hold_slack_ns,0.007174
+cpr_group_south,max_delays_ns,0.888
+cpr_group_south,period_ns,0.888
+cpr_group_south,power_mw,142.817
+cpr_group_south,setup_slack_ns,0.010565
+cpr_group_south,synth_cells,10916
+cpr_group_south,timed_endpoints,12558
+cpr_group_south,wire_length_um,432217
 cpr_subcarrier,bench_latency_cycles,240
 cpr_subcarrier,bench_load_end_ns,4926
 cpr_subcarrier,bench_load_start_ns,835
