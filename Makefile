@@ -24,16 +24,19 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # Every level and both revisions of the top to GDS, the whole sign-off run of
-# each, and the project's own checks. With make -k -j3 the partition's
-# sign-off runs beside the top's flow, the base's checks beside its sign-off
-# and the south revision's ECO.
-signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group signoff-south check-clock-revision
+# each, and the project's own checks. With make -k -j4 the partition's
+# sign-off runs beside the top's flow, and the sign-off runs and checks of
+# both revisions beside each other. Four jobs at a time stay within 48 GB.
+# SIGNOFF_FLAGS=--release makes every sign-off run a release run.
+signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group signoff-south checks-south check-clock-revision
+
+SIGNOFF_FLAGS ?=
 
 signoff-cpr_subcarrier: cpr_subcarrier-route cpr_subcarrier-views
-	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier
+	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier $(SIGNOFF_FLAGS)
 
 signoff-cpr_group: cpr_group-route
-	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group
+	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group $(SIGNOFF_FLAGS)
 
 checks-cpr_group: cpr_group-route
 	status=0; \

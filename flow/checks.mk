@@ -72,7 +72,7 @@ check-clocks-south:
 
 # figures of the two clock checks, the base's from make check-clocks; in
 # make signoff, after both
-check-clock-revision: $(if $(filter signoff,$(MAKECMDGOALS)),checks-cpr_group signoff-south)
+check-clock-revision: $(if $(filter signoff,$(MAKECMDGOALS)),checks-cpr_group checks-south)
 	tclsh scripts/clock_revision.tcl $(BUILD)/flat $(TOP_NETLIST) $(BUILD)/flat_south $(SOUTH_DIR)/final.v
 
 check-floorplan-south:

@@ -2,7 +2,7 @@
 # their routed databases. Run after the databases are built.
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff handoff-cpr_subcarrier handoff-base handoff-south signoff-south
+.PHONY: handoff handoff-cpr_subcarrier handoff-base handoff-south signoff-south checks-south
 
 handoff: handoff-cpr_subcarrier handoff-base handoff-south
 
@@ -15,10 +15,14 @@ handoff-base:
 handoff-south:
 	bash scripts/handoff.sh cpr_group $(SOUTH_DIR) $(SOUTH_SDC_DIR) $(HANDOFF)/south
 
-# the whole sign-off run of the south revision and every project check on it
-# but the comparison of clocks with the base, which waits for the base's checks
+# the whole sign-off run of the south revision, and every project check on
+# it but the comparison of clocks with the base, which waits for the base's
+# checks
 signoff-south: cpr_group_south-route cpr_subcarrier-views
+	signoff run signoff/cpr_group_south.toml --out $(BUILD)/signoff/cpr_group_south $(SIGNOFF_FLAGS)
+
+checks-south: cpr_group_south-route
 	status=0; \
-	signoff run signoff/cpr_group_south.toml --out $(BUILD)/signoff/cpr_group_south || status=1; \
-	for check in pin-order $(filter-out check-clock-revision,$(SOUTH_CHECKS)) check-south-changes; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) -k pin-order $(filter-out check-clock-revision check-floorplan-south,$(SOUTH_CHECKS)) check-south-changes || status=1; \
+	$(MAKE) check-floorplan-south || status=1; \
 	exit $$status

@@ -152,6 +152,28 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,216.6
      - ``make_signoff.rst``
+   * - S1
+     - dd46e7a
+     - cpr_group, ``south``
+     - ECO on C4's routed top, GDS, sign-off
+     - +10.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,217.0
+     - ``cpr_group_south.rst``
+   * - C5
+     - 3fdcc4f to 34597d9
+     - both levels, both revisions
+     - clean checkout, every stage, sign-off, checks, release
+     - +10.2 (``base``), +10.6 (``south``)
+     - 0
+     - +6.8, +7.2
+     - 0
+     - 0
+     - 2,216.6, 2,217.0
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -180,3 +202,7 @@ the same scripts on a new machine for it and gave R2's figures exactly.
 C4 is the top built by ``make signoff`` from a clean checkout, with the
 mirroring pass left out, ECO rounds on extracted parasitics and the leaf
 nets split by distance.
+S1 is the south-edge revision, an ECO on C4's routed top in C4's clone,
+timed at the revision's 50% budgets. C5 rebuilt every level and both
+revisions from a clean checkout. Its partition and ``base`` databases equal
+C4's byte for byte, and its ``south`` database equals S1's.
