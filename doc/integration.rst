@@ -22,8 +22,8 @@ approval.
      - ``base``
      - ``south``
    * - Database
-     - routed top of run T6
-     - ECO on the database of run T6, PENDING (south run)
+     - routed top of run C5
+     - ECO on the routed ``base`` of run C5
    * - ``sym_out_*`` pins
      - east edge, M4, within the spine
      - east half of the south edge, M7
@@ -38,7 +38,7 @@ approval.
      - ``signoff/cpr_group_south.toml``
    * - Standard cells added or moved against ``base``
      -
-     - PENDING (south run), at most 3%
+     - 0 added, 13 moved (0.08% of 16,635), 13 resized; at most 3%
 
 Both revisions have the same function and the same latency of 240 cycles,
 and the same clock tree, outline, power grid, macros and partitions. Every
@@ -46,8 +46,8 @@ pin except ``sym_out_*`` is where ``base`` has it. Moved registers keep their
 clock leaf and scan position, so the scan chains are unchanged. The M7 tracks
 over ``u_subcarrier2`` and ``u_subcarrier3``, which ``base`` keeps free of
 top signals, carry the output bus in ``south``. ``make signoff-south`` runs
-the sign-off command on ``south`` and the project's own checks on it, which
-hold it to these rules against the routed ``base``.
+the sign-off command on ``south``, and ``make checks-south`` the project's
+own checks, which hold it to these rules against the routed ``base``.
 
 Hand-off views
 --------------
@@ -102,7 +102,7 @@ in um (x, y), with the die's south-west corner at the origin. The full list
 of each revision is ``pin_order.txt`` in its hand-off folder, generated from
 the routed database by ``scripts/pin_order.tcl``.
 
-.. list-table:: ``base`` (run T6)
+.. list-table:: ``base`` (run C5)
    :header-rows: 1
 
    * - Edge
@@ -171,7 +171,7 @@ is placed from the east core edge westwards on every second M7 track that is
 clear of the power straps on M7, so its pitch is 0.128 um with 15 wider gaps
 at the straps.
 
-.. list-table:: ``south``, output bus (run PENDING (south run))
+.. list-table:: ``south``, output bus (run C5)
    :header-rows: 1
 
    * - Edge
@@ -226,7 +226,10 @@ every output with a 5 fF load.
      - 888 ps, no hold check
      - asynchronous
 
-The flow closes both symbol buses at 50% already in ``base``.
+The flow closes both symbol buses at 50% already in ``base``. At 50% the
+worst ``sym_in_*`` path of ``south`` has 48.3 ps of setup slack at SS and
+21.5 ps of hold slack at FF, and the worst ``sym_out_*`` path 126.0 and
+90.0 ps (run C5, ``runs/cpr_group_south.rst``).
 
 Clocks
 ------
@@ -253,7 +256,7 @@ the partitions (``make check-clocks``). The clock tree is frozen by the ECO,
 and ``make check-clock-revision`` holds every figure of ``south`` within
 5 ps of ``base``.
 
-.. list-table:: ``core_clk`` insertion delay (run T6)
+.. list-table:: ``core_clk`` insertion delay of ``base`` (run C5)
    :header-rows: 1
 
    * - Figure
@@ -261,20 +264,20 @@ and ``make check-clock-revision`` holds every figure of ``south`` within
      - FF
      - Limit
    * - Earliest register
-     - 430.5 ps
-     - 257.9 ps
+     - 432.7 ps
+     - 260.6 ps
      -
    * - Latest register (insertion delay)
-     - 492.2 ps
-     - 311.8 ps
+     - 490.3 ps
+     - 311.3 ps
      - 595 ps
    * - Skew through the hierarchy
-     - 61.7 ps
-     - 53.9 ps
+     - 57.6 ps
+     - 50.7 ps
      - 100 ps
    * - Registers on the symbol and feedback ports
-     - 430.6 to 455.8 ps
-     - 263.0 to 283.3 ps
+     - 432.7 to 470.0 ps
+     - 265.4 to 289.0 ps
      -
 
 The timing models give ``core_clk`` and ``ring_clk`` as clock pins with
@@ -284,7 +287,7 @@ pin insertion delays. They are written without the driving cell on the
 clock port, and are not the same measure as the flat figures above, which
 include it.
 
-.. list-table:: Clock tree paths in the timing models of ``base`` (run T6)
+.. list-table:: Clock tree paths in the timing models of ``base`` (run C5)
    :header-rows: 1
 
    * - Clock
@@ -292,13 +295,13 @@ include it.
      - TT, min to max
      - FF, min to max
    * - ``core_clk``
-     - 268.3 to 462.5 ps
-     - 204.3 to 359.6 ps
-     - 168.1 to 302.0 ps
+     - 261.6 to 452.4 ps
+     - 198.4 to 353.8 ps
+     - 162.7 to 298.0 ps
    * - ``ring_clk``
-     - 57.0 to 78.8 ps
-     - 43.6 to 64.0 ps
-     - 36.5 to 56.6 ps
+     - 62.4 to 77.0 ps
+     - 48.0 to 60.5 ps
+     - 40.1 to 52.0 ps
 
 Resets
 ------
@@ -332,7 +335,7 @@ shift path of every scan flip-flop. Shift runs at 100 MHz on both clocks, and
 the ``shift`` constraints time it. The scan flip-flops have an inverting
 output, so a chain inverts when it holds an odd number of inversions.
 
-.. list-table:: Scan chains (run T6)
+.. list-table:: Scan chains (run C5)
    :header-rows: 1
 
    * - Chains
@@ -370,16 +373,16 @@ add: 0.5% inside each partition and 2.5% at the top.
      - Drop
      - Limit
    * - ``cpr_subcarrier``
-     - R2
-     - 0.38%
+     - C5
+     - 0.38% on VDD, 0.30% on VSS
      - 0.5%
    * - ``cpr_group``, ``base``
-     - T6
+     - C5
      - 2.24% on VDD, 1.91% on VSS
      - 2.5%
    * - ``cpr_group``, ``south``
-     - PENDING (south run)
-     - PENDING (south run) on VDD, PENDING (south run) on VSS
+     - C5
+     - 2.24% on VDD, 1.93% on VSS
      - 2.5%
 
 Idle power
@@ -403,20 +406,20 @@ through the built trees (``make check-idle-power CHECK_STAGE=final``).
      - Idle
      - Ratio
      - Limit
-   * - T5 (``base``)
-     - 81.30 mW
-     - 2.13 mW
-     - 2.6%
-     - 15%
    * - T6 (``base``)
      - 81.30 mW
      - 2.01 mW
      - 2.5%
      - 15%
-   * - ``south``
-     - PENDING (south run)
-     - PENDING (south run)
-     - PENDING (south run)
+   * - C5 (``base``)
+     - 81.30 mW
+     - 2.03 mW
+     - 2.5%
+     - 15%
+   * - C5 (``south``)
+     - SOUTH_FULL
+     - SOUTH_IDLE
+     - SOUTH_RATIO
      - 15%
 
 The idle group draws mostly leakage and the clock tree up to the gates,

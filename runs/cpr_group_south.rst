@@ -1,0 +1,197 @@
+South-edge revision: the output bus on the south edge at 50% budgets
+=====================================================================
+
+The ``south`` revision is an ECO on the routed base top
+(``build/cpr_group/final.odb``). It moves the 514 pins of the symbol output
+bus to the east half of the south edge and closes both symbol budgets at 50%
+of the period. The RTL, the base scripts and the base database stay as they
+are. ``eco/south.tcl`` and ``eco/repair.tcl`` each run one round and write a
+database of their own under ``build/cpr_group_south``, with its log, its
+extraction and its timing report.
+
+Run S1 ran the rounds at commit dd46e7a on the base top of run C4, in C4's
+clone (``make cpr_group_south-route``). Run C5 built the same base again
+from a clean checkout, byte for byte (``final.def`` and ``final.odb`` have
+equal MD5 sums), and ran the same rounds in ``make signoff``.
+
+Pins round
+----------
+
+The round removes the two M7 obstructions over ``u_subcarrier2`` and
+``u_subcarrier3`` that the base keeps for the bus, places the pins on M7 and
+routes the bus nets again. Nothing else is touched.
+
+.. code-block:: none
+
+   output pins on M7 from x 313.680 to 390.096 um
+   output bus: 514 nets routed again
+   round pins: 0 cells added, 0 resized, 0 moved, 514 nets routed again
+   global route pins: 514 nets, 514 of them to the south edge
+   Total  2165238  62780  2.90%  0 / 0 / 0
+   [INFO DRT-0199]   Number of violations = 0.
+
+The output bank stands in the spine over ``u_subcarrier3`` with bit 0 in its
+south row, so the pins run westwards from the east core edge, pilot and
+valid first, on every second M7 track clear of the power straps. Each net
+then drops straight down over the partition on M7. The global router closes
+M7 over a block whose obstructions reach M6, so the pins are lifted to the
+foot of the spine while the bus is routed and the drop is added to each
+net's guides afterwards. The bus is routed on M4 and above, since on M2 and
+M3 in the spine some of its legs reached 3.4 kohm.
+
+After the pins round one port buffer broke the library's slew limit at the
+slow corner, and twelve more were within 10% of it:
+
+.. code-block:: none
+
+   output8162/Y                          320.00  342.76  -22.76 (VIOLATED)
+   output7986 drives sym_out_data[3] at 310.4 ps
+
+Repair round
+------------
+
+``repair_design`` took the bus nets for mended, because it judges a net
+without parasitics (EST-0027) and the drop is long and resistive. The round
+therefore sizes every port buffer of the bus above 90% of the limit up to
+``BUFx4_ASAP7_75t_L``, then runs the base ECO stage's repairs with no buffer
+removal, and routes only the changed nets.
+
+.. code-block:: none
+
+   port buffers resized: 13
+   round final: 0 cells added, 13 resized, 13 moved, 26 nets routed again
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Legalization moved the 13 wider buffers by up to 1.7 um. Detailed routing
+took 32 minutes for the pins round and 25 for the repair round on 6 threads,
+because the router's first passes run over the whole top.
+
+Timing at 50%
+-------------
+
+Slack in ps from ``make cpr_group_south-report``, which times both databases
+with the revision's sign-off constraints (``constraints/cpr_group_south``,
+``symbol_budget`` at 0.50), one session a mode and corner, on the extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base`` at 50%
+     - After pins round
+     - ``south``
+   * - func SS setup
+     - +10.2
+     - +10.6
+     - +10.6
+   * - func SS ``sym_in_*`` setup
+     - +48.8
+     - +48.2
+     - +48.3
+   * - func SS ``sym_out_*`` setup
+     - +246.0
+     - +124.9
+     - +126.0
+   * - func FF hold
+     - +6.8
+     - +7.2
+     - +7.2
+   * - func FF ``sym_in_*`` hold
+     - +21.4
+     - +21.4
+     - +21.5
+   * - func FF ``sym_out_*`` hold
+     - +34.2
+     - +90.2
+     - +90.0
+   * - shift SS setup
+     - +620.2
+     -
+     - +620.2
+   * - shift FF hold
+     - +8.6
+     -
+     - +8.6
+   * - Slew violations at SS
+     - 0
+     - 1 (342.8 ps on 320)
+     - 0
+
+The longer drop costs the bus 120 ps of setup slack and gives its hold
+60 ps, and nothing else moves by more than 1 ps. The input side is
+unchanged, and at 50% it keeps 48 ps.
+
+The "after pins round" column is read with the flow's constraints
+(``constraints/cpr_group/flow.sdc``), which also hold both symbol budgets at
+50%, at the start of the repair round.
+
+Sign-off
+--------
+
+``signoff run signoff/cpr_group_south.toml`` on S1's database failed only on
+``frozen`` and ``record``:
+
+.. code-block:: none
+
+   fail placement: 13 changes: output7852 (was 389.448 140.13 MX, is 388.8 140.67 MX), ...
+   runs/signoff.csv has no row for cpr_group_south: run once with --record, and commit it
+
+The 13 moved port buffers were added to ``frozen.except`` beside
+``sym_out_*``, with their reason, and a whole run with ``--record`` gave
+``SIGNOFF PASS cpr_group_south: 30 passed``. Its ``frozen`` figures are the
+counts of the revision against the base:
+
+.. code-block:: none
+
+   cells_added 0, cells_removed 0, cells_resized 13, cells_moved 13, nets_rerouted 588
+   pass slew/func/TT: 22.13 ps (at most 60), collect_phase[87]$_DFFE_PP_/CLK; 0 of 2370 pins over
+   drop/VDD 2.2359 % (at most 2.5); drop/VSS 1.931 % (at most 2.5)
+
+The router rerouted 588 nets against the 540 that the rounds released,
+because detailed routing also moves neighbouring wires. The symbol budgets
+are held at 50% by the revision's own SDCs, which set ``symbol_budget`` to
+0.50 (444 ps of input and output delay on ``sym_in_*`` and ``sym_out_*``).
+The locked entries ask for at least 40% (355.2 ps) and the configuration's
+own ``[[timing.port]]`` entries for 50%, so the revision's entries bind, and
+the command's ``sdc`` check passed both (``input_delay/func`` and
+``output_delay/func`` hold at 3 corners).
+
+Project checks
+--------------
+
+SOUTH_CHECKS_TABLE
+
+Each check written for the revision was seen to fail on a bad input made
+from S1's database by a script in ``tests/cases/layout``:
+
+.. code-block:: none
+
+   south_changes_bad.tcl: 600 cells moved one site, collect_first$_DFFE_PP_ clocked from another leaf
+   FAIL changes: 613 cells added or moved, 3.69% of 16635 (at most 3.0%)
+     collect_first$_DFFE_PP_ clocked from clknet_leaf_8_datapath_clk, not clknet_leaf_90_datapath_clk
+   FAIL registers: 1 faults among 2370 registers
+
+   south_pins_bad.tcl: sym_out_data[0] and [5] swapped
+   FAIL cpr_group_south sym_out order: ... 2 out of order {sym_out_data[1] on south M7 at 313.808} {sym_out_data[5] on south M7 at 313.680}
+   FAIL cpr_group_south pin order file: build/pin_order/cpr_group_south.txt is older than ...
+   60 passed, 2 failed
+
+   clock_revision.tcl with the revision's skew at SS raised by 9 ps in a copy of its log
+   FAIL SS skew                                             57.6     66.6 ps    +9.0, at most 5.0
+   FAIL clock revision: 1 of the comparisons failed
+
+Notes
+-----
+
+* The ECO changes no logic, so the command's ``equiv`` check compares the
+  revision's netlist with the base's synthesized netlist, and its ``rtl``
+  check with the frozen RTL. Both passed.
+* The command has no antenna rules for the kit (``antenna`` is not
+  applicable). The flow's ``check_antennas`` found nothing after either
+  round.
+* The rounds route only the changed nets, but detailed routing still runs
+  its first passes over the whole top, so each round takes 25 to 32 minutes
+  on 6 threads and peaks at 17 GB.
