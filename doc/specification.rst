@@ -596,6 +596,15 @@ on M5 on the north edge. The top routes signals up to M7 and keeps M7 over
 ``u_subcarrier2`` and ``u_subcarrier3`` free of top signals for the
 south-edge revision. M8 and M9 carry only the supply mesh.
 
+In the south-edge revision the 514 output pins are placed on M7 on the east
+half of the south edge, from the east core edge westwards on every second
+track clear of the M7 straps, ``sym_out_pilot`` and ``sym_out_valid`` first
+and then ``sym_out_data[511]`` down to ``[0]``. The output bank holds bit 0
+in its south row and the flags in its north rows, so this order gives the
+registers highest in the spine the pins nearest under them, and every net
+drops straight over ``u_subcarrier3`` on M7. Everything else stays where
+the base revision has it.
+
 Clock distribution
 ------------------
 
