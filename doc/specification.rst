@@ -512,6 +512,11 @@ farthest pin, that of ``u_subcarrier3``, lies about 200 um east of it.
      - +165.7 ps
      - 328.1 ps
 
+On run C5 the gating check was read again with ``scripts/active_timing.tcl``
+on the flat routed netlists (func, SS). It passes with 182.8, 214.6, 191.8
+and 176.0 ps at ``u_subcarrier0`` to ``u_subcarrier3``, each from the one
+``active`` register. The top's path to the pins was not measured on C5.
+
 Run T3 recorded the figure of ``u_subcarrier3`` only. The flat figures of run
 T6 come from the routed netlists of both levels with their extracted
 parasitics, in the func mode. The top's path is counted from the mean clock
