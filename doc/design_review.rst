@@ -110,9 +110,9 @@ First review
      - gating checks in sign-off slack at the partition (run R2) and the
        top (run T5, slack passes); the top's datapath gate enable now comes
        from a register of its own. Flat, the gating check passes at every
-       partition with at least 165.7 ps at SS, although the top's path
-       overruns its 30% share at all four pins (run T6, specification,
-       Clocks, gating and modes).
+       partition with at least 165.7 ps at SS (run T6) and 176.0 ps (run
+       C5), although the top's path overruns its 30% share at all four
+       pins (run T6, specification, Clocks, gating and modes).
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF, which leaves −4 to +3 ps against the SRAMs' 50 ps hold

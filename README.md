@@ -9,81 +9,85 @@ residual frequency tracker, two monitor SRAMs and a register-ring node. It
 takes 16 symbols per polarization per cycle and returns them derotated after
 exactly 240 cycles.
 
-![Routed cpr_group](runs/cpr_group_routed.png)
+<img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of run T6 (`runs/cpr_group_tree.rst`): the
-spine along the north edge with the input bank at the west end, the output
-bank at the east end and the estimation logic and monitor SRAMs in the
-middle, and the four partitions in a row below it, shown as abstracts. The
-partition's own layout is in `runs/cpr_subcarrier_routed.png`.
+The picture is the routed top of the `south` revision (run C5): the spine
+along the north edge with the input bank at the west end, the output bank at
+the east end and the estimation logic and monitor SRAMs in the middle, the
+four partitions in a row below it, shown as abstracts, and the output bus
+(yellow) dropping on M7 over `u_subcarrier3` to its pins on the south edge.
+The `base` revision, with the output bus on the east edge, is in
+`runs/cpr_group_routed.png`, and the partition in
+`runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
-Both levels of the base revision give `SIGNOFF PASS` from a clean checkout:
-the partition in `make signoff` (run C4, build at 4ff2476, 29 passed) and the
-top in a whole run with `--record` on C4's database at 483a3b8 (29 passed).
-The project checks on C4 that finished pass (flat timing, clocks, scan,
-SLVT); idle power, the floorplan check and xcheck on C4 had not finished at
-this commit, and passed on run T6. The south-edge revision is not finished,
-so the job is not done and release 1.0 is not made.
+RELEASE_LINE
 
-| Level | Database | Whole sign-off run |
-|---|---|---|
-| `cpr_subcarrier` | `make signoff` from a clean checkout, runs C2 and C4 (same figures as run R2) | `SIGNOFF PASS`, 29 passed |
-| `cpr_group`, base | run T6, stage by stage (flow at 88fcec4) | `SIGNOFF PASS`, 30 passed |
-| `cpr_group`, base | run C4, `make signoff` from a clean checkout (4ff2476) | 28 passed, failed the stale pending row and the record |
-| `cpr_group`, base | run C4's database, whole run with `--record` at 483a3b8 | `SIGNOFF PASS`, 29 passed |
-| `cpr_group`, south | ECO on the routed base (`eco/`) | not run to the end |
+The block comes in two revisions of the top on the same partition: `base`,
+with the symbol output bus on the east edge and 40% symbol budgets, and
+`south`, an ECO on the routed `base` database that moves the output bus to
+the east half of the south edge and tightens both symbol budgets to 50%
+(`doc/integration.rst`). Run C5 is `make -k -j3 THREADS=8 signoff` in a
+fresh clone with an empty `build/` (`runs/make_signoff.rst`). It gave
+`SIGNOFF PASS` on the partition (29 passed), the `base` top (30 passed) and
+the `south` top (SOUTH_COUNT passed), and every project check of both
+revisions passed.
+
+| Level | Database | Whole sign-off run | Release run |
+|---|---|---|---|
+| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed | REL_SUB |
+| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed | REL_BASE |
+| `cpr_group`, `south` | run C5, ECO on C5's `base` | `SIGNOFF PASS`, SOUTH_COUNT passed | REL_SOUTH |
 
 Open:
 
-* Idle power, the floorplan check and xcheck on C4's databases, and one
-  `make signoff` that passes whole at one commit without a separate run.
-* The south-edge revision: the ECO script moves the 514 output pins to the
-  east half of the south edge and routes them, but its repair round, its
-  sign-off configuration and its checks have not been run to the end.
-* Run T6 can't be rebuilt exactly. Its placement stage ran
-  `optimize_mirroring`, which mirrors a different set of cells in every run
-  from the same legal placement, so the top built from a clean checkout
-  differed from T6 from placement on. The pass is now left out (24f2160),
-  and two placement runs give byte-identical DEF. The later stages have not
-  been run twice to show the same.
-* The top's path to each partition's `active` pin takes 267.8 to 328.1 ps,
-  over the 30% share (266.4 ps) that the plan gives the top. The gating
-  check at the partition's root gate passes by 165.7 ps or more in flat
-  timing (run T6). Synthesis merged the four `active` registers into one.
-* Three control mutants survive at the top, each with the reason that no
-  input reaches it (`doc/verification.rst`). The partition's own run
-  reports two survivors in the interpolator, not yet examined.
+* The top's path to each partition's `active` pin takes 267.8 to 328.1 ps
+  (run T6), over the 30% share (266.4 ps) that the plan gives the top. The
+  gating check at the partition's root gate passes by 176.0 ps or more in
+  flat timing (run C5). Synthesis merged the four `active` registers into
+  one, and the specification gives the reason one serves.
+* Three control mutants survive at the top and six mutants in the
+  partition, each with the reason that no input allowed by the
+  specification reaches it (`doc/verification.rst`).
 
 Closed: specification, reference model, RTL (frozen, below), testbench (10
 runs, bit-exact against the model), coverage, mutants at both levels, the
-four-state reset check, scan shift through all 4 and 17 chains on the routed
-databases, both levels routed and streamed with DRC and LVS passing, static
-IR drop, flat timing across both levels in both modes, the clocks through
-the hierarchy, idle power and the SLVT share.
+four-state reset check, both levels and both revisions routed and streamed
+with DRC and LVS passing, static IR drop, scan shift through all chains,
+flat timing across both levels in both modes, the clocks through the
+hierarchy, idle power, the SLVT share and the floorplan targets. Every stage
+of both levels and both revisions was run twice from clean checkouts (runs
+C4 with S1, and C5) and gave byte-identical databases.
 
-| Target (requirements) | Measured | Source |
-|---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +25.4 ps (T6) and +10.2 ps (C4) at sign-off; flat +25.4 ps (T6) and +6.4 ps (C4) | C4, T6 |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +5.8 ps (T6) and +6.8 ps (C4) at sign-off; flat +5.8 ps (T6) and +6.8 ps (C4) | C4, T6 |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup flat +605.8 ps at SS | T6 |
-| Symbol budgets 40% (base), 50% (south); feedback 55%, ring 50% | base in its sign-off SDCs; base timed at 50%: `sym_in_*` +53.3 ps setup and +22.5 ps hold, `sym_out_*` +215.7 and +47.8 ps | T6 |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 61.7 and 492.2 ps at SS, 53.9 and 311.8 ps at FF (T6); 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF (C4) | T6, C4 |
-| Register clock slew 60 ps at TT | 49.8 ps (T6); 71.5 ps on one pin (C2, before the leaf split); 22.1 ps (C4) | T6, C2, C4 |
-| SRAM clock lead (plan) | partition banks 47.7 ps at FF and 79.6 ps at SS (reported), monitor SRAMs 69.3 ps at FF (at least 60) | T6 |
-| Idle standard-cell power at most 15% of full load | 2.5% (2.01 of 81.30 mW at TT, routed, propagated clocks; estimate) | T6 |
-| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.6% (`make check-vt`) | T6 |
-| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | T6 |
-| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | CI placement, commit 24cb828 |
-| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%, top 2.24% on VDD and 1.91% on VSS (sign-off, at 141.1 mW) | partition at 24f2160, T6 |
-| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | bench, `test=workload` |
-| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | bench |
-| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | partition at 24f2160, T6 |
+Figures are from run C5 unless the source says otherwise. Timing is the
+sign-off command's, flat timing and clocks are `make check-flat-timing` and
+`make check-clocks` on both levels' routed netlists.
+
+| Target (requirements) | `base` | `south` | Source |
+|---|---|---|---|
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, SOUTH_FLAT_SETUP flat | C5 |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, SOUTH_FLAT_HOLD flat | C5 |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup SOUTH_SHIFT flat | C5 |
+| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50%: `sym_in_*` +48.8 ps setup, +21.4 ps hold, `sym_out_*` +246.0 and +34.2 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps | C5, S1 (`make cpr_group_south-report`) |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | SOUTH_CLOCKS | C5 |
+| Register clock slew 60 ps at TT | 22.1 ps | 22.1 ps | C5 |
+| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | SOUTH_LEAD | C5 |
+| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | SOUTH_IDLE_ROW | C5 |
+| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.7% | top's own cells 5.7% | C5 |
+| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position | C5 |
+| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | SOUTH_CLOCKREV | C5 |
+| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` | C5 |
+| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: SOUTH_FLOORPLAN | C5 |
+| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C5 |
+| DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C5 |
+| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | bench, `test=workload` |
+| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 | bench |
+| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | the `base` netlist | C5 |
 
 Every figure rests on the SRAMs' typical-only views and is an estimate.
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures of
-the last whole sign-off run of each level.
+the last whole sign-off run of each level and revision.
 
 ## RTL freeze
 
@@ -93,6 +97,7 @@ register of its own for the gate reset hold (its reason, a gating check
 die outline is 390.96 × 195.48 um (76,425 um²), with a partition outline of
 the routed run R2. A later RTL change needs a reason from a report, a review
 or a failing test. Coverage runs in CI from the freeze on.
+
 
 ## Layout of the repository
 
@@ -117,17 +122,25 @@ and Python 3. Only the ASAP7 kit that ORFS installs is used.
 
 ## Building and testing
 
-`make signoff` builds both levels from a clean checkout to GDS in `build/`
-(the partition, its views, then the top through its ECO rounds), runs the
-whole sign-off command at both levels and then the project's own checks:
-`check-scan`, `check-vt` and `check-idle-power` on the routed databases,
-`check-flat-timing` and `check-clocks` (both levels flat), `check-floorplan`
-and `xcheck`. `make -k -j3 signoff` runs the partition's sign-off beside the
-top's flow and the checks beside the top's sign-off. From a clean checkout
-on 15 cores, both levels reached GDS in about 95 minutes, and the top's
-sign-off run takes about 25 more, most of it DRC. Each stage of both levels runs again only when the
-content of its inputs changes. `make bench` runs the testbench through the
-sign-off command at both levels.
+`make signoff` builds both levels and both revisions of the top from a
+clean checkout to GDS in `build/` (the partition, its views, the `base` top
+through its ECO rounds, then the `south` rounds on the routed `base`), runs
+the whole sign-off command on the partition and on each revision, and then
+the project's own checks on each revision: `check-scan`, `check-vt` and
+`check-idle-power` on the routed databases, `check-flat-timing` and
+`check-clocks` (both levels flat), `check-floorplan` and `xcheck`, and for
+`south` also `check-south-changes` (cells added and moved, registers on their
+base clock leaf and chain position), `pin-order` and `check-clock-revision`
+(clocks within 5 ps of `base`). `SIGNOFF_FLAGS=--release` makes each sign-off
+run a release run. `make -k -j3 THREADS=8 signoff` runs the sign-off runs and
+checks beside each other. Each stage runs again only when the content of its
+inputs changes. From a clean checkout on 15 cores both levels reach GDS in
+about 80 minutes, the `south` rounds take about an hour, and the sign-off
+runs and checks about 90 minutes more. The `south` rounds' detailed routing
+peaks at 17 GB, so no more than three jobs should run beside it on a 48 GB
+machine. `make handoff` then writes the hand-off views of the partition and
+both revisions into `build/handoff` (`doc/integration.rst`). `make bench`
+runs the testbench through the sign-off command at both levels.
 
 The test command is:
 
@@ -137,6 +150,5 @@ It checks the generated files, runs the four-state check, the bench with
 coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks run beside the partition's
-flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
-0 failed in 707 s, against 1,124 s for the same steps one after another
-(commit 5caa0f6 with the present `.ci/run`).
+flow. From a clean clone with an empty HOME on 6 threads it gave 15 passed,
+0 failed in 562 s (commit 30e1559).
