@@ -7,6 +7,10 @@ export THREADS
 
 all: cpr_subcarrier-place cpr_group-place
 
+# The top's runs read the partition's own run (levels, and its power), and a
+# run empties its folder first, so in make signoff they wait for it.
+SIGNOFF_AFTER_PARTITION := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-cpr_subcarrier)
+
 include flow/cpr_subcarrier.mk
 include flow/cpr_group.mk
 include flow/checks.mk
@@ -26,7 +30,7 @@ xcheck:
 # Every level and both revisions of the top to GDS, the whole sign-off run of
 # each, and the project's own checks. With make -k -j4 the partition's
 # sign-off runs beside the top's flow, and the sign-off runs and checks of
-# both revisions beside each other. Four jobs at a time stay within 48 GB.
+# both revisions beside each other.
 # SIGNOFF_FLAGS=--release makes every sign-off run a release run.
 signoff: signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group signoff-south checks-south check-clock-revision
 
@@ -35,7 +39,7 @@ SIGNOFF_FLAGS ?=
 signoff-cpr_subcarrier: cpr_subcarrier-route cpr_subcarrier-views
 	signoff run signoff/cpr_subcarrier.toml --out $(BUILD)/signoff/cpr_subcarrier $(SIGNOFF_FLAGS)
 
-signoff-cpr_group: cpr_group-route
+signoff-cpr_group: cpr_group-route $(SIGNOFF_AFTER_PARTITION)
 	signoff run signoff/cpr_group.toml --out $(BUILD)/signoff/cpr_group $(SIGNOFF_FLAGS)
 
 checks-cpr_group: cpr_group-route

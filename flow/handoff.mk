@@ -18,7 +18,7 @@ handoff-south:
 # the whole sign-off run of the south revision, and every project check on
 # it but the comparison of clocks with the base, which waits for the base's
 # checks
-signoff-south: cpr_group_south-route cpr_subcarrier-views
+signoff-south: cpr_group_south-route cpr_subcarrier-views $(SIGNOFF_AFTER_PARTITION)
 	signoff run signoff/cpr_group_south.toml --out $(BUILD)/signoff/cpr_group_south $(SIGNOFF_FLAGS)
 
 checks-south: cpr_group_south-route
