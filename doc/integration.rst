@@ -417,9 +417,9 @@ through the built trees (``make check-idle-power CHECK_STAGE=final``).
      - 2.5%
      - 15%
    * - C5 (``south``)
-     - SOUTH_FULL
-     - SOUTH_IDLE
-     - SOUTH_RATIO
+     - 83.30 mW
+     - 2.03 mW
+     - 2.4%
      - 15%
 
 The idle group draws mostly leakage and the clock tree up to the gates,

@@ -12,7 +12,9 @@ extraction and its timing report.
 Run S1 ran the rounds at commit dd46e7a on the base top of run C4, in C4's
 clone (``make cpr_group_south-route``). Run C5 built the same base again
 from a clean checkout, byte for byte (``final.def`` and ``final.odb`` have
-equal MD5 sums), and ran the same rounds in ``make signoff``.
+equal MD5 sums), and ran the same rounds in ``make signoff``, whose
+``pins.odb``, ``final.odb`` and ``final.def`` equal S1's byte for byte. The
+figures below are therefore those of both runs.
 
 Pins round
 ----------
@@ -162,7 +164,51 @@ the command's ``sdc`` check passed both (``input_delay/func`` and
 Project checks
 --------------
 
-SOUTH_CHECKS_TABLE
+The checks ran in ``make signoff`` of run C5 (third pass, c8b9640) on the
+``south`` database, the flat ones with the revision's constraints at 50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base``
+     - ``south``
+   * - ``make check-flat-timing`` (``-south``)
+     - func setup +6.4 ps at SS, hold +6.8 ps at FF; shift +620.2 ps and
+       +6.8 ps
+     - func setup +6.6 ps at SS, hold +7.2 ps at FF; shift +620.2 ps and
+       +7.2 ps; SRAM pin hold +35.1 ps (banks) and +54.6 ps (monitor) at FF
+   * - ``make check-clocks`` (``-south``)
+     - skew 57.6 and 50.7 ps, insertion 490.3 and 311.3 ps (SS, FF)
+     - skew 56.9 and 51.3 ps, insertion 491.4 and 311.9 ps (SS, FF)
+   * - ``make check-clock-revision``
+     -
+     - every figure within 5 ps of ``base``; the largest change is +4.0 ps on the earliest port register at SS
+   * - ``make check-south-changes``
+     -
+     - 0 added, 13 moved (0.08% of 16,635 own cells), 13 resized, 0
+       removed; 2,370 registers on their base clock nets and chain
+       positions, none moved
+   * - ``make check-floorplan-south``
+     - 61 passed
+     - 62 passed, 0 failed, with the output bus in the documented order
+   * - ``make check-scan-south``
+     - 17 chains shift their traced length
+     - 17 chains shift their traced length
+   * - ``make check-vt-south``
+     - SLVT 5.7% of the top's cells
+     - SLVT 5.7%
+   * - ``make check-idle-power-south``
+     - 2.03 of 81.30 mW, 2.5% (estimate)
+     - 2.03 of 83.30 mW, 2.4% (estimate)
+
+The clock tree's cells, places and sinks are unchanged (the command's
+``frozen`` check keeps ``clock_tree``). The differences in the clock figures
+come from the parasitics of the clock nets, since the router also moves
+neighbouring wires, clock wires among them. They were not traced net by net.
+The full load of ``south`` is 2.0 mW above that of ``base``. Its routed wire
+is 432,217 um against 327,302 um (sign-off figures), almost all of the
+difference in the output bus's drop to the south edge.
 
 Each check written for the revision was seen to fail on a bad input made
 from S1's database by a script in ``tests/cases/layout``:

@@ -37,6 +37,13 @@ stages whose inputs changed.
        failed on the clock slew row left in ``signoff/pending`` (nothing
        failed under it any more) and on the recorded wire length (2.3%
        shorter than run T5's); every other check passed
+   * - C5
+     - dd46e7a, 30e1559 and c8b9640, in a fresh clone
+     - both levels and both revisions to GDS, every sign-off run as a
+       release run, every project check
+     - ``SIGNOFF PASS`` on the partition (29 passed), ``base`` (30) and
+       ``south`` (31), each a release run, with every project check passing
+       (third pass)
 
 Reproducibility
 ---------------
@@ -129,4 +136,93 @@ on C4's database at that commit gave ``SIGNOFF PASS cpr_group: 29 passed``
    * - ``make check-vt``
      - SLVT 24.3% and 5.7%; passes
    * - ``make check-idle-power``, ``check-floorplan``, ``xcheck``
-     - still running when this was written
+     - stopped before the end in C4; on the same databases in C5 they
+       passed
+
+Run C5
+------
+
+C5 is the first ``make signoff`` that builds both revisions. It ran in three
+passes in one fresh clone, each stage keyed on the content of its inputs.
+
+The first pass, ``make -k -j3 THREADS=8 signoff`` at dd46e7a, built the
+partition, its views and the ``base`` top, and gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check of ``base`` passed with the figures of C4. The
+partition, its views and the ``base`` top came out byte-identical to C4's
+(MD5 of ``final.odb`` and ``final.def`` at both levels), so the flow repeats
+from a clean checkout through every stage. The ``south`` pins round was
+killed twice by the kernel for want of memory, with both sign-off runs, two
+idle-power builds and a sign-off run of another clone on the machine at the
+same time. Its detailed routing peaks at 17 GB.
+
+The second pass, at 30e1559 with ``SIGNOFF_FLAGS=--release``, built the
+``south`` rounds, whose databases equal S1's byte for byte, and gave
+``SIGNOFF PASS cpr_subcarrier`` as a release run. The ``base`` run started
+beside the partition's and failed:
+
+.. code-block:: none
+
+   fail cpr_subcarrier: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 17.817, recorded as 141.09 (within 2.82)
+
+A run empties its folder first, and the top's ``levels`` and ``power``
+checks read the partition's report, which was not there, so the power
+counted no partition. In ``make signoff`` the top's runs now wait for the
+partition's (c8b9640). The pass was stopped.
+
+The third pass, ``make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release`` at
+c8b9640, found every stage up to date and ran every sign-off run, each a
+release run, and every project check of both revisions:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cpr_group_south: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each report gives ``release: true`` and nothing left unrun. Every figure
+lies within 2% of ``runs/signoff.csv``, so nothing was recorded again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base``
+     - ``south``
+   * - flat timing
+     - func +6.4 ps setup at SS, +6.8 ps hold at FF; shift +620.2 ps and
+       +6.8 ps
+     - func +6.6 ps and +7.2 ps; shift +620.2 ps and +7.2 ps
+   * - clocks through the hierarchy
+     - skew 57.6 ps (SS) and 50.7 ps (FF), insertion 490.3 and 311.3 ps
+     - skew 56.9 and 51.3 ps, insertion 491.4 and 311.9 ps
+   * - scan shift
+     - 4 partition chains, 17 top chains
+     - 17 top chains
+   * - SLVT share
+     - 24.3% (partition), 5.7% (top)
+     - 5.7%
+   * - idle power (estimate)
+     - 2.03 of 81.30 mW, 2.5%
+     - 2.03 of 83.30 mW, 2.4% (estimate)
+   * - floorplan
+     - 61 passed, 0 failed
+     - 62 passed, 0 failed
+   * - ``xcheck``
+     - passes
+     -
+   * - cells added or moved, registers on their leaf and chain position
+     -
+     - 13 moved (0.08%), 13 resized; 2,370 registers in place
+   * - clocks against ``base``
+     -
+     - every figure within 5 ps of ``base``; the largest change is +4.0 ps on the earliest port register at SS
+
+``make handoff`` then wrote the views of the partition and both revisions at
+the same commit (``PASS handoff``: 7, 10 and 10 files).

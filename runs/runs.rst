@@ -164,7 +164,7 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 2,217.0
      - ``cpr_group_south.rst``
    * - C5
-     - 3fdcc4f to 34597d9
+     - dd46e7a to c8b9640
      - both levels, both revisions
      - clean checkout, every stage, sign-off, checks, release
      - +10.2 (``base``), +10.6 (``south``)

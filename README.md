@@ -11,7 +11,8 @@ exactly 240 cycles.
 
 <img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of the `south` revision (run C5): the spine
+The picture is the routed top of the `south` revision (runs S1 and C5, the
+same database): the spine
 along the north edge with the input bank at the west end, the output bank at
 the east end and the estimation logic and monitor SRAMs in the middle, the
 four partitions in a row below it, shown as abstracts, and the output bus
@@ -22,23 +23,27 @@ The `base` revision, with the output bus on the east edge, is in
 
 ## Status
 
-RELEASE_LINE
+Release 1.0 is tagged `v1.0`. Its sign-off and every check ran at commit
+c8b9640 (run C5, third pass), and the tagged commit adds only the records of
+that run.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
 `south`, an ECO on the routed `base` database that moves the output bus to
 the east half of the south edge and tightens both symbol budgets to 50%
-(`doc/integration.rst`). Run C5 is `make -k -j3 THREADS=8 signoff` in a
-fresh clone with an empty `build/` (`runs/make_signoff.rst`). It gave
-`SIGNOFF PASS` on the partition (29 passed), the `base` top (30 passed) and
-the `south` top (SOUTH_COUNT passed), and every project check of both
-revisions passed.
+(`doc/integration.rst`, `runs/cpr_group_south.rst`). Run C5 is
+`make signoff` in a fresh clone with an empty `build/`, in three passes
+(`runs/make_signoff.rst`). The first built every stage of the partition and
+`base`, and the second the `south` rounds. The third,
+`make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release` at c8b9640, found
+every stage up to date and ran the whole sign-off command on each
+configuration as a release run, and every project check of both revisions.
 
-| Level | Database | Whole sign-off run | Release run |
+| Level | Database | Whole sign-off run | Release run, C5 at c8b9640 |
 |---|---|---|---|
-| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed | REL_SUB |
-| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed | REL_BASE |
-| `cpr_group`, `south` | run C5, ECO on C5's `base` | `SIGNOFF PASS`, SOUTH_COUNT passed | REL_SOUTH |
+| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed (C5 at dd46e7a) | `SIGNOFF PASS`, 29 passed, release |
+| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed (C5 at dd46e7a) | `SIGNOFF PASS`, 30 passed, release |
+| `cpr_group`, `south` | run C5, ECO on C5's `base` | `SIGNOFF PASS`, 30 passed (S1, the same database, with `--record`) | `SIGNOFF PASS`, 31 passed, release |
 
 Open:
 
@@ -66,19 +71,19 @@ sign-off command's, flat timing and clocks are `make check-flat-timing` and
 
 | Target (requirements) | `base` | `south` | Source |
 |---|---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, SOUTH_FLAT_SETUP flat | C5 |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, SOUTH_FLAT_HOLD flat | C5 |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup SOUTH_SHIFT flat | C5 |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, +6.6 ps flat | C5 |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, +7.2 ps flat | C5 |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF | C5 |
 | Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50%: `sym_in_*` +48.8 ps setup, +21.4 ps hold, `sym_out_*` +246.0 and +34.2 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps | C5, S1 (`make cpr_group_south-report`) |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | SOUTH_CLOCKS | C5 |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF | C5 |
 | Register clock slew 60 ps at TT | 22.1 ps | 22.1 ps | C5 |
-| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | SOUTH_LEAD | C5 |
-| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | SOUTH_IDLE_ROW | C5 |
+| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | as in `base`: 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF | C5 |
+| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) | C5 |
 | SLVT at most 35% of cells | partition 24.3%, top's own cells 5.7% | top's own cells 5.7% | C5 |
 | Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position | C5 |
-| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | SOUTH_CLOCKREV | C5 |
+| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS | C5 |
 | Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` | C5 |
-| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: SOUTH_FLOORPLAN | C5 |
+| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed | C5 |
 | Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C5 |
 | DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C5 |
 | Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | bench, `test=workload` |
@@ -106,10 +111,11 @@ or a failing test. Coverage runs in CI from the freeze on.
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file; `cpr_pkg` holds `COEF_WIDTH` |
 | `model/` | bit-accurate reference model and the generator of the bench cases |
-| `tb/`, `tests/cases/` | top-level testbench, four-state check, SRAM and clock-gate models, generated cases |
+| `tb/`, `tests/cases/` | top-level testbench, four-state check, SRAM and clock-gate models, generated cases, and in `tests/cases/layout` the bad inputs of the layout checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and a flow SDC |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages for each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | the rounds of the `south` revision on the routed `base` top |
 | `scripts/` | the project's own checks |
 | `runs/` | run table, run records and layout pictures |
 
@@ -132,11 +138,11 @@ the project's own checks on each revision: `check-scan`, `check-vt` and
 `south` also `check-south-changes` (cells added and moved, registers on their
 base clock leaf and chain position), `pin-order` and `check-clock-revision`
 (clocks within 5 ps of `base`). `SIGNOFF_FLAGS=--release` makes each sign-off
-run a release run. `make -k -j3 THREADS=8 signoff` runs the sign-off runs and
+run a release run. `make -k -j4 THREADS=8 signoff` runs the sign-off runs and
 checks beside each other. Each stage runs again only when the content of its
 inputs changes. From a clean checkout on 15 cores both levels reach GDS in
-about 80 minutes, the `south` rounds take about an hour, and the sign-off
-runs and checks about 90 minutes more. The `south` rounds' detailed routing
+about 90 minutes, the `south` rounds take about an hour, and the sign-off
+runs and checks about an hour more (third pass of run C5). The `south` rounds' detailed routing
 peaks at 17 GB, so no more than three jobs should run beside it on a 48 GB
 machine. `make handoff` then writes the hand-off views of the partition and
 both revisions into `build/handoff` (`doc/integration.rst`). `make bench`
