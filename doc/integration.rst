@@ -45,7 +45,8 @@ and the same clock tree, outline, power grid, macros and partitions. Every
 pin except ``sym_out_*`` is where ``base`` has it. Moved registers keep their
 clock leaf and scan position, so the scan chains are unchanged. The M7 tracks
 over ``u_subcarrier2`` and ``u_subcarrier3``, which ``base`` keeps free of
-top signals, carry the output bus in ``south``. ``make signoff-south`` runs
+top signals, are opened in ``south``, whose output bus drops over
+``u_subcarrier3``. ``make signoff-south`` runs
 the sign-off command on ``south``, and ``make checks-south`` the project's
 own checks, which hold it to these rules against the routed ``base``.
 
@@ -57,7 +58,8 @@ into ``build/handoff``, from the routed databases. It builds no database, so
 it runs after ``make signoff`` and ``make cpr_group_south-route``, and it
 fails when a view is missing or empty. Each folder holds a generated
 ``manifest.txt`` that gives, for every file, its source, the command that
-made it and its SHA-256 sum.
+made it and its SHA-256 sum. In run C5 it wrote all three folders at
+commit c8b9640.
 
 .. list-table::
    :header-rows: 1
