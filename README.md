@@ -156,5 +156,5 @@ It checks the generated files, runs the four-state check, the bench with
 coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks run beside the partition's
-flow. From a clean clone with an empty HOME on 6 threads it gave 15 passed,
-0 failed in 562 s (commit 30e1559).
+flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
+0 failed in 579 s (commit aced5e1).
