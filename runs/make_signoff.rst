@@ -38,7 +38,7 @@ stages whose inputs changed.
        failed under it any more) and on the recorded wire length (2.3%
        shorter than run T5's); every other check passed
    * - C5
-     - dd46e7a, 30e1559 and c8b9640, in a fresh clone
+     - dd46e7a to 34597d9, 30e1559 and c8b9640, in a fresh clone
      - both levels and both revisions to GDS, every sign-off run as a
        release run, every project check
      - ``SIGNOFF PASS`` on the partition (29 passed), ``base`` (30) and
@@ -145,8 +145,12 @@ Run C5
 C5 is the first ``make signoff`` that builds both revisions. It ran in three
 passes in one fresh clone, each stage keyed on the content of its inputs.
 
-The first pass, ``make -k -j3 THREADS=8 signoff`` at dd46e7a, built the
-partition, its views and the ``base`` top, and gave:
+The first pass, ``make -k -j3 THREADS=8 signoff``, started at dd46e7a and
+built the partition, its views and the ``base`` top. The clone moved to
+34597d9 while the top was built and signed off. The commits in between
+changed the south revision's ``frozen.except``, its rows in
+``runs/signoff.csv``, the bad inputs of the layout checks and documents, and
+no input of a stage or check of the partition or of ``base``. The pass gave:
 
 .. code-block:: none
 
@@ -159,10 +163,14 @@ partition, its views and the ``base`` top came out byte-identical to C4's
 from a clean checkout through every stage. The ``south`` pins round was
 killed twice by the kernel for want of memory, with both sign-off runs, two
 idle-power builds and a sign-off run of another clone on the machine at the
-same time. Its detailed routing peaks at 17 GB.
+same time. Its detailed routing peaks at 17 GB. The pins round was then run
+alone by ``make cpr_group_south-route`` in the same clone at 34597d9, and
+that make was stopped in the repair round.
 
 The second pass, at 30e1559 with ``SIGNOFF_FLAGS=--release``, built the
-``south`` rounds, whose databases equal S1's byte for byte, and gave
+repair round, its extraction and the GDS of ``south``, whose databases
+(``pins.odb``, ``final.odb``, ``final.def``) equal S1's byte for byte, and
+gave
 ``SIGNOFF PASS cpr_subcarrier`` as a release run. The ``base`` run started
 beside the partition's and failed:
 
@@ -210,7 +218,7 @@ lies within 2% of ``runs/signoff.csv``, so nothing was recorded again.
      - 5.7%
    * - idle power (estimate)
      - 2.03 of 81.30 mW, 2.5%
-     - 2.03 of 83.30 mW, 2.4% (estimate)
+     - 2.03 of 83.30 mW, 2.4%
    * - floorplan
      - 61 passed, 0 failed
      - 62 passed, 0 failed

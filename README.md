@@ -33,16 +33,18 @@ with the symbol output bus on the east edge and 40% symbol budgets, and
 the east half of the south edge and tightens both symbol budgets to 50%
 (`doc/integration.rst`, `runs/cpr_group_south.rst`). Run C5 is
 `make signoff` in a fresh clone with an empty `build/`, in three passes
-(`runs/make_signoff.rst`). The first built every stage of the partition and
-`base`, and the second the `south` rounds. The third,
+(`runs/make_signoff.rst`). The first (dd46e7a to 34597d9) built every stage
+of the partition and `base`, and `make cpr_group_south-route` in the same
+clone then built the `south` pins round. The second (30e1559) built its
+repair round. The third,
 `make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release` at c8b9640, found
 every stage up to date and ran the whole sign-off command on each
 configuration as a release run, and every project check of both revisions.
 
 | Level | Database | Whole sign-off run | Release run, C5 at c8b9640 |
 |---|---|---|---|
-| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed (C5 at dd46e7a) | `SIGNOFF PASS`, 29 passed, release |
-| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed (C5 at dd46e7a) | `SIGNOFF PASS`, 30 passed, release |
+| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed (C5, first pass) | `SIGNOFF PASS`, 29 passed, release |
+| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed (C5, first pass) | `SIGNOFF PASS`, 30 passed, release |
 | `cpr_group`, `south` | run C5, ECO on C5's `base` | `SIGNOFF PASS`, 30 passed (S1, the same database, with `--record`) | `SIGNOFF PASS`, 31 passed, release |
 
 Open:
