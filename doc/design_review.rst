@@ -112,7 +112,8 @@ First review
        from a register of its own. Flat, the gating check passes at every
        partition with at least 165.7 ps at SS (run T6) and 176.0 ps (run
        C5), although the top's path overruns its 30% share at all four
-       pins (run T6, specification, Clocks, gating and modes).
+       pins, by 18.2 to 55.9 ps (run C5, ``scripts/active_timing.tcl``;
+       specification, Clocks, gating and modes).
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF, which leaves −4 to +3 ps against the SRAMs' 50 ps hold

@@ -512,10 +512,17 @@ farthest pin, that of ``u_subcarrier3``, lies about 200 um east of it.
      - +165.7 ps
      - 328.1 ps
 
-On run C5 the gating check was read again with ``scripts/active_timing.tcl``
-on the flat routed netlists (func, SS). It passes with 182.8, 214.6, 191.8
+On run C5 the gating check was read again with ``make report-active``
+(``scripts/active_timing.tcl``) on the flat routed netlists (func, SS). It passes with 182.8, 214.6, 191.8
 and 176.0 ps at ``u_subcarrier0`` to ``u_subcarrier3``, each from the one
-``active`` register. The top's path to the pins was not measured on C5.
+``active`` register. The same session gives the top's path to each pin,
+counted from the mean clock arrival at that partition's registers to the
+first cell behind the pin: 315.9, 284.6, 307.9 and 322.3 ps, so the top
+overruns its 266.4 ps share by 49.5, 18.2, 41.5 and 55.9 ps (run T6: 41.2,
+1.4, 32.0 and 61.7 ps). The cause of the change from T6 was not looked
+into. The overrun stands as an open item: the 30% share is the plan's split
+of the gating check, and the check itself, whose path crosses both levels,
+passes at every pin.
 
 Run T3 recorded the figure of ``u_subcarrier3`` only. The flat figures of run
 T6 come from the routed netlists of both levels with their extracted

@@ -41,6 +41,12 @@ check-flat-timing:
 check-clocks:
 	$(FLAT_CHECK) clocks
 
+# gating check on each partition's active pin, and the top's path to it
+# against its 30% share (a report: the share is the plan's, not a limit)
+.PHONY: report-active
+report-active:
+	$(FLAT_CHECK) active
+
 # South revision: the ECO's routed top with its own constraints, on the
 # routed partition of the base
 SOUTH_DIR ?= $(BUILD)/cpr_group_south

@@ -1,11 +1,49 @@
 source scripts/flat_design.tcl
 
-# gating check of each partition's root gate on the active enable
+# share of the period that the partition's constraints leave the top on
+# active, from the mean clock arrival at the partition's registers
+set share 0.30
+set period [get_property [get_clocks core_clk] period]
+
+# The latency of a clock pin is taken midway between its early and late
+# arrival, as in the check of clocks through the hierarchy.
+set partition_latencies [dict create]
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram_* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[regexp {^(u_subcarrier\d+)/} [get_full_name $cell] -> partition]} {
+    dict lappend partition_latencies $partition \
+      [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+}
+
+# gating check of each partition's root gate on the active enable, and the
+# top's path to the pin against its share
 foreach partition [lsort [lmap cell $partitions {get_full_name $cell}]] {
   set path [find_timing_paths -path_delay max -through [get_pins $partition/active]]
-  if {![llength $path]} {
-    fail "no path through $partition/active"
+  if {![llength $path] || ![dict exists $partition_latencies $partition]} {
+    fail "no path through $partition/active, or no register clocked in $partition"
   }
-  puts [format "%s/active: slack %.1f ps from %s to %s" $partition [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set latencies [dict get $partition_latencies $partition]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  # A hierarchical pin holds no arrival: the path's first pin inside the
+  # partition stands for it.
+  set arrival ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[string match $partition/* $name]} {
+      set arrival [get_property $point arrival]
+      break
+    }
+  }
+  if {$arrival eq ""} {
+    fail "the path through $partition/active has no pin inside $partition"
+  }
+  set top_path [expr {$arrival - $mean}]
+  puts [format "%s/active: gating slack %.1f ps from %s to %s; top's path %.1f ps to %s from the mean register clock arrival %.1f ps, share %.1f ps, margin %.1f ps" \
+    $partition [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    $top_path $name $mean [expr {$share * $period}] [expr {$share * $period - $top_path}]]
 }

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 timing|clocks" >&2
+  echo "usage: $0 timing|clocks|active" >&2
   exit 2
 }
 
@@ -11,6 +11,7 @@ check=$1
 case $check in
   timing) sessions="func:SS func:FF shift:SS shift:FF"; script=scripts/flat_timing.tcl ;;
   clocks) sessions="func:SS func:FF"; script=scripts/clock_hierarchy.tcl ;;
+  active) sessions="func:SS"; script=scripts/active_timing.tcl ;;
   *) usage ;;
 esac
 

@@ -49,10 +49,11 @@ configuration as a release run, and every project check of both revisions.
 
 Open:
 
-* The top's path to each partition's `active` pin takes 267.8 to 328.1 ps
-  (run T6), over the 30% share (266.4 ps) that the plan gives the top. The
-  gating check at the partition's root gate passes by 176.0 ps or more in
-  flat timing (run C5). Synthesis merged the four `active` registers into
+* The top's path to each partition's `active` pin takes 284.6 to 322.3 ps
+  (run C5, `make report-active`), over the 30% share (266.4 ps) that the
+  plan gives the top, by 18.2 to 55.9 ps. The gating check at the
+  partition's root gate, whose path crosses both levels, passes by 176.0 ps
+  or more in flat timing (run C5). Synthesis merged the four `active` registers into
   one, and the specification gives the reason one serves.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
