@@ -59,7 +59,9 @@ it runs after ``make signoff`` and ``make cpr_group_south-route``, and it
 fails when a view is missing or empty. Each folder holds a generated
 ``manifest.txt`` that gives, for every file, its source, the command that
 made it and its SHA-256 sum. In run C5 it wrote all three folders at
-commit c8b9640.
+commit c8b9640, and in run C6, the release run, at commit b61cfbe. The
+views of C6 have the sums of C5's, except the GDS and SPEF files, whose
+content differs only in the dates written into them.
 
 .. list-table::
    :header-rows: 1

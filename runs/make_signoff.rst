@@ -1,8 +1,8 @@
 make signoff from a clean checkout
 ==================================
 
-``make -k -j3 THREADS=8 signoff`` was run in fresh clones of the repository
-with an empty ``build/`` folder, an empty HOME and only PATH, FLOW_HOME,
+``make -k -j3 THREADS=8 signoff`` (``-j4`` from C5 on) was run in fresh clones
+of the repository with an empty ``build/`` folder, an empty HOME and only PATH, FLOW_HOME,
 PYTHON_EXE and PDK_ROOT set. Each stage of both levels is keyed on the
 content of its inputs, so a later commit in the same clone rebuilds only the
 stages whose inputs changed.
@@ -44,6 +44,13 @@ stages whose inputs changed.
      - ``SIGNOFF PASS`` on the partition (29 passed), ``base`` (30) and
        ``south`` (31), each a release run, with every project check passing
        (third pass)
+   * - C6
+     - b61cfbe, in a fresh clone
+     - both levels and both revisions to GDS, every sign-off run as a
+       release run, every project check, the hand-off views, in one ``make``
+     - ``SIGNOFF PASS`` on the partition (29 passed), ``base`` (30) and
+       ``south`` (31), each a release run, every project check passing,
+       ``make`` exit 0
 
 Reproducibility
 ---------------
@@ -234,3 +241,105 @@ lies within 2% of ``runs/signoff.csv``, so nothing was recorded again.
 
 ``make handoff`` then wrote the views of the partition and both revisions at
 the same commit (``PASS handoff``: 7, 10 and 10 files).
+
+Run C6
+------
+
+C6 is one ``make signoff`` from a fresh clone at b61cfbe (the commit tagged
+``v1.0``), with an empty ``build/``, an empty HOME and only PATH, FLOW_HOME,
+PYTHON_EXE and PDK_ROOT set, and nothing else running on the machine (15
+cores, 48 GB, with a 16 GB swap file as a guard against the kernel's
+out-of-memory kill that stopped C5's first pass):
+
+.. code-block:: none
+
+   make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release
+   make -k handoff THREADS=8
+
+The clone did not move during the run. It started at 23:53 and ``make
+signoff`` ended at 02:45 with exit 0, 2 hours 53 minutes later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Step ended
+   * - 00:16
+     - partition GDS and its views at SS, TT and FF
+   * - 00:23
+     - partition sign-off run
+   * - 01:15
+     - ``base`` top after three ECO rounds (52 and 11 new or resized cells,
+       the third round starting clean), extracted and streamed
+   * - 01:39
+     - ``base`` sign-off run
+   * - 01:53
+     - ``south`` pins round
+   * - 02:21
+     - ``south`` repair round, extracted and streamed
+   * - 02:40
+     - ``south`` sign-off run
+   * - 02:45
+     - the last project check, ``make`` exit 0
+   * - 02:51
+     - ``make handoff`` exit 0
+
+Sampled every 30 s, the machine's memory in use peaked at 36.9 GB (01:23,
+with the ``south`` pins round, the ``base`` sign-off run and an idle-power
+build side by side), and no swap was used. The sign-off command's own lines:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cpr_group_south: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``report.json`` gives ``release: true``, version 1.6d and an empty
+``not_run``. Every figure lies within the tolerances of
+``runs/signoff.csv`` (the ``record`` check passed at each level), so nothing
+was recorded again. The project checks:
+
+.. code-block:: none
+
+   PASS vt share cpr_subcarrier: SLVT 24.3% of cells, limit 35%
+   PASS vt share cpr_group: SLVT 5.7% of cells, limit 35%
+   PASS scan shift cpr_subcarrier: 4 chains on build/cpr_subcarrier/final.odb
+   PASS scan shift cpr_group: 17 chains on build/cpr_group/final.odb
+   full load 81.300 mW (workload, 835 to 4926 ns), idle 2.030 mW, idle 2.5% of full load, limit 15%
+   func  SS setup worst      6.4 ps  tns       0.0 ps      0 violating endpoints  PASS
+   func  FF hold  worst      6.8 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift SS setup worst    620.2 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift FF hold  worst      6.8 ps  tns       0.0 ps      0 violating endpoints  PASS
+   skew                 57.6 ps  limit  100.0  PASS   (SS; insertion 490.3 ps)
+   skew                 50.7 ps  limit  100.0  PASS   (FF; insertion 311.3 ps)
+   61 passed, 0 failed                                  (check-floorplan)
+   south:
+   PASS scan shift cpr_group: 17 chains on build/cpr_group_south/final.odb
+   PASS changes: 13 cells added or moved, 0.08% of 16635 (at most 3.0%)
+   PASS registers: 2370 on their base clock nets and chain positions, 0 of them moved
+   full load 83.300 mW (workload, 835 to 4926 ns), idle 2.030 mW, idle 2.4% of full load, limit 15%
+   func  SS setup worst      6.6 ps  tns       0.0 ps      0 violating endpoints  PASS
+   func  FF hold  worst      7.2 ps  tns       0.0 ps      0 violating endpoints  PASS
+   skew                 56.9 ps  limit  100.0  PASS   (SS; insertion 491.4 ps)
+   skew                 51.3 ps  limit  100.0  PASS   (FF; insertion 311.9 ps)
+   62 passed, 0 failed                                  (check-floorplan-south)
+   PASS SS port registers earliest                         432.7    436.7 ps    +4.0, at most 5.0
+   PASS clock revision: every figure within 5.0 ps of the base
+   PASS handoff cpr_subcarrier: 7 files in build/handoff/cpr_subcarrier
+   PASS handoff base: 10 files in build/handoff/base
+   PASS handoff south: 10 files in build/handoff/south
+
+``xcheck`` and the SLVT share of ``south`` (5.7%) passed as well. The
+parentheses above are added here; the rest are the checks' own lines.
+
+Every database of C6 equals C5's byte for byte: ``final.odb`` and
+``final.def`` of the partition, ``base`` and ``south``, and ``pins.odb`` of
+``south``. The SPEF files differ only in their ``*DATE`` line, and the GDS
+files only in the dates of their library and structure records (compared
+record by record with those dates left out).
+
+``make cpr_group_south-report`` in the same clone then timed both revisions
+at the 50% symbol budgets, so the ``base`` figures at 50% now come from its
+own run: ``sym_in_*`` +48.8 ps setup at SS and +21.4 ps hold at FF,
+``sym_out_*`` +246.0 ps and +34.2 ps; ``south`` ``sym_in_*`` +48.3 and
++21.5 ps, ``sym_out_*`` +126.0 and +90.0 ps.

@@ -174,6 +174,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,216.6, 2,217.0
      - ``make_signoff.rst``
+   * - C6
+     - b61cfbe
+     - both levels, both revisions
+     - clean checkout, one ``make signoff``, release, hand-off
+     - +10.2 (``base``), +10.6 (``south``)
+     - 0
+     - +6.8, +7.2
+     - 0
+     - 0
+     - 2,216.6, 2,217.0
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -206,3 +217,6 @@ S1 is the south-edge revision, an ECO on C4's routed top in C4's clone,
 timed at the revision's 50% budgets. C5 rebuilt every level and both
 revisions from a clean checkout. Its partition and ``base`` databases equal
 C4's byte for byte, and its ``south`` database equals S1's.
+C6 is the release run: one ``make signoff`` with release runs and then
+``make handoff``, from a fresh clone at the tagged commit, in 2 hours 53
+minutes, every database equal to C5's byte for byte.

@@ -11,8 +11,8 @@ exactly 240 cycles.
 
 <img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of the `south` revision (runs S1 and C5, the
-same database): the spine
+The picture is the routed top of the `south` revision (runs S1, C5 and C6,
+the same database): the spine
 along the north edge with the input bank at the west end, the output bank at
 the east end and the estimation logic and monitor SRAMs in the middle, the
 four partitions in a row below it, shown as abstracts, and the output bus
@@ -23,37 +23,37 @@ The `base` revision, with the output bus on the east edge, is in
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its sign-off and every check ran at commit
-c8b9640 (run C5, third pass), and the tagged commit adds only the records of
-that run.
+Release 1.0 is commit b61cfbe, tagged `v1.0`. Run C6 checked it out into a
+fresh clone with an empty `build/` and ran one
+`make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release`, which built the
+partition, the `base` top and the `south` revision to GDS, ran the whole
+sign-off command on each as a release run and every project check of both
+revisions, and ended with exit 0 after 2 hours 53 minutes; `make handoff`
+then wrote the views of all three (`runs/make_signoff.rst`). Every database
+of C6 equals that of C5, the earlier clean run in three passes, byte for
+byte. The commits after b61cfbe add the records of C6 and `make
+report-active`, a report read from the routed netlists, and change no input
+of a stage or check.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
 `south`, an ECO on the routed `base` database that moves the output bus to
 the east half of the south edge and tightens both symbol budgets to 50%
-(`doc/integration.rst`, `runs/cpr_group_south.rst`). Run C5 is
-`make signoff` in a fresh clone with an empty `build/`, in three passes
-(`runs/make_signoff.rst`). The first (dd46e7a to 34597d9) built every stage
-of the partition and `base`, and `make cpr_group_south-route` in the same
-clone then built the `south` pins round. The second (30e1559) built its
-repair round. The third,
-`make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release` at c8b9640, found
-every stage up to date and ran the whole sign-off command on each
-configuration as a release run, and every project check of both revisions.
+(`doc/integration.rst`, `runs/cpr_group_south.rst`).
 
-| Level | Database | Whole sign-off run | Release run, C5 at c8b9640 |
-|---|---|---|---|
-| `cpr_subcarrier` | run C5 | `SIGNOFF PASS`, 29 passed (C5, first pass) | `SIGNOFF PASS`, 29 passed, release |
-| `cpr_group`, `base` | run C5 | `SIGNOFF PASS`, 30 passed (C5, first pass) | `SIGNOFF PASS`, 30 passed, release |
-| `cpr_group`, `south` | run C5, ECO on C5's `base` | `SIGNOFF PASS`, 30 passed (S1, the same database, with `--record`) | `SIGNOFF PASS`, 31 passed, release |
+| Level | Database | Release run, C6 at b61cfbe |
+|---|---|---|
+| `cpr_subcarrier` | run C6 | `SIGNOFF PASS`, 29 passed, release |
+| `cpr_group`, `base` | run C6 | `SIGNOFF PASS`, 30 passed, release |
+| `cpr_group`, `south` | run C6, ECO on C6's `base` | `SIGNOFF PASS`, 31 passed, release |
 
 Open:
 
 * The top's path to each partition's `active` pin takes 284.6 to 322.3 ps
-  (run C5, `make report-active`), over the 30% share (266.4 ps) that the
+  (runs C5 and C6, `make report-active`), over the 30% share (266.4 ps) that the
   plan gives the top, by 18.2 to 55.9 ps. The gating check at the
   partition's root gate, whose path crosses both levels, passes by 176.0 ps
-  or more in flat timing (run C5). Synthesis merged the four `active` registers into
+  or more in flat timing (runs C5 and C6). Synthesis merged the four `active` registers into
   one, and the specification gives the reason one serves.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
@@ -65,33 +65,33 @@ four-state reset check, both levels and both revisions routed and streamed
 with DRC and LVS passing, static IR drop, scan shift through all chains,
 flat timing across both levels in both modes, the clocks through the
 hierarchy, idle power, the SLVT share and the floorplan targets. Every stage
-of both levels and both revisions was run twice from clean checkouts (runs
-C4 with S1, and C5) and gave byte-identical databases.
+of both levels and both revisions was run three times from clean checkouts
+(runs C4 with S1, C5 and C6) and gave byte-identical databases.
 
-Figures are from run C5 unless the source says otherwise. Timing is the
+Figures are from run C6 unless the source says otherwise. Timing is the
 sign-off command's, flat timing and clocks are `make check-flat-timing` and
 `make check-clocks` on both levels' routed netlists.
 
 | Target (requirements) | `base` | `south` | Source |
 |---|---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, +6.6 ps flat | C5 |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, +7.2 ps flat | C5 |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF | C5 |
-| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50%: `sym_in_*` +48.8 ps setup, +21.4 ps hold, `sym_out_*` +246.0 and +34.2 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps | C5, S1 (`make cpr_group_south-report`) |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF | C5 |
-| Register clock slew 60 ps at TT | 22.1 ps | 22.1 ps | C5 |
-| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | as in `base`: 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF | C5 |
-| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) | C5 |
-| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.7% | top's own cells 5.7% | C5 |
-| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position | C5 |
-| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS | C5 |
-| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` | C5 |
-| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed | C5 |
-| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C5 |
-| DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C5 |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, +6.6 ps flat | C6 |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, +7.2 ps flat | C6 |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF | C6 |
+| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50%: `sym_in_*` +48.8 ps setup, +21.4 ps hold, `sym_out_*` +246.0 and +34.2 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps | C6 (`make cpr_group_south-report`) |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF | C6 |
+| Register clock slew 60 ps at TT | 22.1 ps | 22.1 ps | C6 |
+| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | as in `base`: 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF | C6 |
+| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) | C6 |
+| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.7% | top's own cells 5.7% | C6 |
+| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position | C6 |
+| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS | C6 |
+| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` | C6 |
+| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed | C6 |
+| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C6 |
+| DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C6 |
 | Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | bench, `test=workload` |
 | Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 | bench |
-| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | the `base` netlist | C5 |
+| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | the `base` netlist | C6 |
 
 Every figure rests on the SRAMs' typical-only views and is an estimate.
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures of
@@ -145,7 +145,7 @@ run a release run. `make -k -j4 THREADS=8 signoff` runs the sign-off runs and
 checks beside each other. Each stage runs again only when the content of its
 inputs changes. From a clean checkout on 15 cores both levels reach GDS in
 about 90 minutes, the `south` rounds take about an hour, and the sign-off
-runs and checks about an hour more (third pass of run C5). The `south` rounds' detailed routing
+runs and checks about an hour more; run C6 took 2 hours 53 minutes in all. The `south` rounds' detailed routing
 peaks at 17 GB, so no more than three jobs should run beside it on a 48 GB
 machine. `make handoff` then writes the hand-off views of the partition and
 both revisions into `build/handoff` (`doc/integration.rst`). `make bench`
