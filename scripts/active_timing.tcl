@@ -5,8 +5,6 @@ source scripts/flat_design.tcl
 set share 0.30
 set period [get_property [get_clocks core_clk] period]
 
-# The latency of a clock pin is taken midway between its early and late
-# arrival, as in the check of clocks through the hierarchy.
 set partition_latencies [dict create]
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -14,8 +12,7 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     continue
   }
   if {[regexp {^(u_subcarrier\d+)/} [get_full_name $cell] -> partition]} {
-    dict lappend partition_latencies $partition \
-      [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend partition_latencies $partition [latency $pin]
   }
 }
 
@@ -26,8 +23,7 @@ foreach partition [lsort [lmap cell $partitions {get_full_name $cell}]] {
   if {![llength $path] || ![dict exists $partition_latencies $partition]} {
     fail "no path through $partition/active, or no register clocked in $partition"
   }
-  set latencies [dict get $partition_latencies $partition]
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  lassign [summary [dict get $partition_latencies $partition]] - - mean
   # A hierarchical pin holds no arrival: the path's first pin inside the
   # partition stands for it.
   set arrival ""

@@ -13,20 +13,6 @@ proc verdict {name value limit ok} {
   puts [format "%-16s %8.1f ps  limit %6.1f  %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
 }
 
-# The latency of a clock pin is taken midway between its early and late
-# arrival, so that the 5% derates on both sides cancel.
-proc latency {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc summary {values} {
-  set sorted [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list [lindex $sorted 0] [lindex $sorted end] $mean]
-}
-
 # Register clock pins of every level. The SRAMs are edge-triggered too, but
 # are clocked early on purpose and are measured apart below.
 set latency_of [dict create]

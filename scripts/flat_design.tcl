@@ -3,6 +3,21 @@ proc fail {message} {
   exit 1
 }
 
+# The latency of a clock pin is taken midway between its early and late
+# arrival, so that the 5% derates on both sides cancel.
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+# lowest, highest and mean of a list
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"

@@ -32,9 +32,11 @@ revisions, and ended with exit 0 after 2 hours 53 minutes; `make handoff`
 then wrote the views of all three (`runs/make_signoff.rst`). Every database
 of C6 equals that of C5, the earlier clean run in three passes, byte for
 byte. The commits after b61cfbe add the records of C6 and `make
-report-active`, a report read from the routed netlists, which adds a case to
-`scripts/flat_timing.sh` and leaves its other cases and every stage's inputs
-as they were.
+report-active`, a report read from the routed netlists. It adds a case to
+`scripts/flat_timing.sh` and shares two procedures with the clocks check,
+which moved into `scripts/flat_design.tcl`; on C6's databases
+`make check-clocks` and `make check-flat-timing` then printed C6's lines
+again, line for line. No input of a stage changed.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
