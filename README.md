@@ -163,4 +163,4 @@ coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks run beside the partition's
 flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
-0 failed in 579 s (commit aced5e1).
+0 failed in 516 s (commit 7f70423).
