@@ -71,11 +71,11 @@ hierarchy, idle power, the SLVT share and the floorplan targets. Every stage
 of both levels and both revisions was run three times from clean checkouts
 (runs C4 with S1, C5 and C6) and gave byte-identical databases.
 
-Figures are from run C6 unless the source says otherwise. Timing is the
+Figures are from run C6 at commit b61cfbe. Timing is the
 sign-off command's, flat timing and clocks are `make check-flat-timing` and
 `make check-clocks` on both levels' routed netlists.
 
-| Target (requirements) | `base` | `south` | Source |
+| Target (requirements) | `base` | `south` | Run at b61cfbe |
 |---|---|---|---|
 | Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, +6.6 ps flat | C6 |
 | Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, +7.2 ps flat | C6 |
@@ -92,8 +92,8 @@ sign-off command's, flat timing and clocks are `make check-flat-timing` and
 | Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed | C6 |
 | Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C6 |
 | DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C6 |
-| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | bench, `test=workload` |
-| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 | bench |
+| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | C6, bench `test=workload` in each sign-off run |
+| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 | C6, bench in each sign-off run |
 | Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | the `base` netlist | C6 |
 
 Every figure rests on the SRAMs' typical-only views and is an estimate.
