@@ -58,6 +58,11 @@ Open:
   partition's root gate, whose path crosses both levels, passes by 176.0 ps
   or more in flat timing (runs C5 and C6). Synthesis merged the four `active` registers into
   one, and the specification gives the reason one serves.
+* The `south` revision's `frozen.except` in `signoff/cpr_group_south.toml`
+  names the 13 port buffers that its repair round resized, by their names in
+  the `base` database of runs C4 to C6. A `base` built differently would name
+  its buffers differently, and the list would have to be written again from
+  the sign-off command's `placement` failure.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
