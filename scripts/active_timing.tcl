@@ -5,25 +5,16 @@ source scripts/flat_design.tcl
 set share 0.30
 set period [get_property [get_clocks core_clk] period]
 
-set partition_latencies [dict create]
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match fakeram_* [get_property $cell ref_name]]} {
-    continue
-  }
-  if {[regexp {^(u_subcarrier\d+)/} [get_full_name $cell] -> partition]} {
-    dict lappend partition_latencies $partition [latency $pin]
-  }
-}
+read_register_latencies
 
 # gating check of each partition's root gate on the active enable, and the
 # top's path to the pin against its share
 foreach partition [lsort [lmap cell $partitions {get_full_name $cell}]] {
   set path [find_timing_paths -path_delay max -through [get_pins $partition/active]]
-  if {![llength $path] || ![dict exists $partition_latencies $partition]} {
+  if {![llength $path] || ![dict exists $level_latencies $partition]} {
     fail "no path through $partition/active, or no register clocked in $partition"
   }
-  lassign [summary [dict get $partition_latencies $partition]] - - mean
+  lassign [summary [dict get $level_latencies $partition]] - - mean
   # A hierarchical pin holds no arrival: the path's first pin inside the
   # partition stands for it.
   set arrival ""

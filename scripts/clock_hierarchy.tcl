@@ -13,26 +13,7 @@ proc verdict {name value limit ok} {
   puts [format "%-16s %8.1f ps  limit %6.1f  %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
 }
 
-# Register clock pins of every level. The SRAMs are edge-triggered too, but
-# are clocked early on purpose and are measured apart below.
-set latency_of [dict create]
-set level_latencies [dict create]
-set srams {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match fakeram_* [get_property $cell ref_name]]} {
-    lappend srams $cell
-    continue
-  }
-  set name [get_full_name $cell]
-  set value [latency $pin]
-  dict set latency_of $name $value
-  set level [expr {[regexp {^(u_subcarrier\d+)/} $name -> partition] ? $partition : "top"}]
-  dict lappend level_latencies $level $value
-}
-if {![dict size $latency_of]} {
-  fail "no register is clocked by core_clk"
-}
+read_register_latencies
 
 set all_latencies [dict values $latency_of]
 lassign [summary $all_latencies] all_min all_max all_mean

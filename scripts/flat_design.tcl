@@ -18,6 +18,32 @@ proc summary {values} {
   return [list [lindex $sorted 0] [lindex $sorted end] $mean]
 }
 
+# Clock latency of every register clocked by core_clk, as latency_of
+# (register to latency) and level_latencies (partition copy or "top" to its
+# registers' latencies). The SRAMs are edge-triggered too, but are clocked
+# early on purpose: they go to srams, to be measured apart.
+proc read_register_latencies {} {
+  global latency_of level_latencies srams
+  set latency_of [dict create]
+  set level_latencies [dict create]
+  set srams {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram_* [get_property $cell ref_name]]} {
+      lappend srams $cell
+      continue
+    }
+    set name [get_full_name $cell]
+    set value [latency $pin]
+    dict set latency_of $name $value
+    set level [expr {[regexp {^(u_subcarrier\d+)/} $name -> partition] ? $partition : "top"}]
+    dict lappend level_latencies $level $value
+  }
+  if {![dict size $latency_of]} {
+    fail "no register is clocked by core_clk"
+  }
+}
+
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
