@@ -33,8 +33,8 @@ then wrote the views of all three (`runs/make_signoff.rst`). Every database
 of C6 equals that of C5, the earlier clean run in three passes, byte for
 byte. The commits after b61cfbe add the records of C6 and `make
 report-active`, a report read from the routed netlists. It adds a case to
-`scripts/flat_timing.sh` and shares two procedures with the clocks check,
-which moved into `scripts/flat_design.tcl`; on C6's databases
+`scripts/flat_timing.sh` and shares the clocks check's procedures for
+register clock latencies, which moved into `scripts/flat_design.tcl`; on C6's databases
 `make check-clocks` and `make check-flat-timing` then printed C6's lines
 again, line for line. No input of a stage changed.
 
