@@ -45,7 +45,7 @@ signoff-cpr_group: cpr_group-route $(SIGNOFF_AFTER_PARTITION)
 checks-cpr_group: cpr_group-route
 	status=0; \
 	$(MAKE) check-scan check-vt check-idle-power CHECK_STAGE=final || status=1; \
-	$(MAKE) check-flat-timing check-clocks || status=1; \
+	$(MAKE) check-flat-timing check-clocks check-active || status=1; \
 	$(MAKE) check-floorplan xcheck || status=1; \
 	exit $$status
 

@@ -42,9 +42,9 @@ check-clocks:
 	$(FLAT_CHECK) clocks
 
 # gating check on each partition's active pin, and the top's path to it
-# against its 30% share (a report: the share is the plan's, not a limit)
-.PHONY: report-active
-report-active:
+# against the 30% share that the partition's constraints leave the top
+.PHONY: check-active
+check-active:
 	$(FLAT_CHECK) active
 
 # South revision: the ECO's routed top with its own constraints, on the
@@ -56,7 +56,7 @@ SOUTH_SUBCARRIER_SPEF := $(BUILD)/cpr_subcarrier/views/cpr_subcarrier_TT.spef
 SOUTH_FLAT_CHECK = TOP_NETLIST=$(SOUTH_DIR)/final.v TOP_SPEF=$(SOUTH_DIR)/final.spef SDC_DIR=$(SOUTH_SDC_DIR) \
   FLAT_OUT=$(BUILD)/flat_south bash scripts/flat_timing.sh
 SOUTH_CHECKS := check-scan-south check-vt-south check-idle-power-south check-flat-timing-south \
-  check-clocks-south check-clock-revision check-floorplan-south
+  check-clocks-south check-active-south check-clock-revision check-floorplan-south
 
 .PHONY: $(SOUTH_CHECKS)
 
@@ -75,6 +75,9 @@ check-flat-timing-south:
 
 check-clocks-south:
 	$(SOUTH_FLAT_CHECK) clocks
+
+check-active-south:
+	$(SOUTH_FLAT_CHECK) active
 
 # figures of the two clock checks, the base's from make check-clocks; in
 # make signoff, after both

@@ -44,7 +44,7 @@ GROUP_STAMP = sh flow/scripts/stamp.sh
 GROUP_STAGE_INPUTS = $(GROUP_COMMON) $(GROUP_VIEWS)
 
 $(GROUP_DIR)/stamps/synth: $(GROUP_VIEWS) FORCE
-	@$(GROUP_STAMP) $@ "$(GROUP_DONT_USE)" $(GROUP_RTL) flow/cpr_group/config.mk \
+	@$(GROUP_STAMP) $@ "$(GROUP_DONT_USE)" $(GROUP_RTL) flow/cpr_group/config.mk flow/cpr_group/synth_keep.tcl \
 	  $(SUBCARRIER_VIEWS)/cpr_subcarrier.lef $(SUBCARRIER_VIEWS)/cpr_subcarrier_SS.lib
 
 $(GROUP_DIR)/synth.v: $(GROUP_DIR)/stamps/synth

@@ -8,7 +8,8 @@ set period [get_property [get_clocks core_clk] period]
 read_register_latencies
 
 # gating check of each partition's root gate on the active enable, and the
-# top's path to the pin against its share
+# top's path to the pin against its share; either short fails
+set short {}
 foreach partition [lsort [lmap cell $partitions {get_full_name $cell}]] {
   set path [find_timing_paths -path_delay max -through [get_pins $partition/active]]
   if {![llength $path] || ![dict exists $level_latencies $partition]} {
@@ -33,4 +34,10 @@ foreach partition [lsort [lmap cell $partitions {get_full_name $cell}]] {
     $partition [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
     $top_path $name $mean [expr {$share * $period}] [expr {$share * $period - $top_path}]]
+  if {[get_property $path slack] < 0 || $top_path > $share * $period} {
+    lappend short $partition
+  }
+}
+if {[llength $short]} {
+  fail "active short of the gating check or of the top's share at [join $short {, }]"
 }

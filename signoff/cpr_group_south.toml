@@ -39,14 +39,13 @@ output_pct = [0, 55]
 
 # The logic, clock tree, outline and every other pin stay as in the base.
 # The output bus pins move to the south edge, which is the revision itself,
-# and the port buffers of the bus whose slew came near the limit on the
-# longer drop are sized up, which moves them.
+# and the port buffers of the bus, which the base's placement stage names
+# obuf_<port>, may be sized up for the longer drop, which moves them.
 [frozen]
 start = "build/cpr_group/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["sym_out_*", "output7852", "output7875", "output7908", "output7986", "output7997", "output8008",
-  "output8030", "output8052", "output8112", "output8115", "output8117", "output8126", "output8162"]
-reason = "sym_out_* is the output bus that the revision moves from the east edge to the south edge; the output* cells are its port buffers that the ECO sizes up to BUFx4 for the longer drop, and legalization moves them by up to 1.7 um"
+except = ["sym_out_*", "obuf_sym_out_*"]
+reason = "sym_out_* is the output bus that the revision moves from the east edge to the south edge; obuf_sym_out_* are its port buffers, which the ECO may size up for the longer drop and legalization then moves by a few um; make check-south-changes counts every cell added, moved and resized against 3% of the top's own"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -34,6 +34,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# keeps the active registers apart, one beside each pin it drives
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/cpr_group/synth_keep.tcl
 export ABC_AREA ?= 0
 
 # floorplan, read by the stage scripts and the floorplan check

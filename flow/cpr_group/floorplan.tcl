@@ -257,6 +257,24 @@ proc place_bank {pattern direction x_from step} {
 place_bank {sym_in_data*} load [expr {$margin_x + 3.0}] 2.0
 place_bank {sym_out_*} driver [expr {$die_width - $margin_x - 5.0}] -2.0
 
+# Each partition's root gate takes active on a clock that is early by the
+# partition's insertion delay, so the top keeps only 30% of the period from
+# the partition's registers' clock to the pin. Synthesis keeps one active
+# register for each partition, and each is held in the spine's first row
+# straight above the pin it drives, beside the partition's clock pin.
+foreach partition {u_subcarrier0 u_subcarrier1 u_subcarrier2 u_subcarrier3} {
+  set iterm [[[ord::get_db_block] findInst $partition] findITerm active]
+  set inst [bank_register [$iterm getNet] driver 0]
+  if {$inst eq ""} {
+    error "no register drives $partition/active"
+  }
+  set box [$iterm getBBox]
+  set x [expr {floor([microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 0.054) * 0.054}]
+  $inst setLocation [dbu $x] [dbu $spine_bottom]
+  $inst setPlacementStatus LOCKED
+  puts [format "active register %s for %s at x %.3f um" [$inst getName] $partition $x]
+}
+
 source flow/cpr_group/scan.tcl
 swap_scan_flops
 

@@ -18,6 +18,25 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 
+# The port buffers of the symbol output bus take the name of their port, so
+# that the south revision, which may size them up, names them by a pattern
+# that holds for any build of this stage.
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match sym_out_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match output* [[$iterm getInst] getName]]} {
+      [$iterm getInst] rename obuf_[string map {[ _ ] ""} [$bterm getName]]
+      incr renamed
+    }
+  }
+}
+if {$renamed != 514} {
+  error "$renamed port buffers on sym_out_*, not 514"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
