@@ -47,6 +47,38 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Leaf drivers are the builder's clock buffers (clkbuf_*) and the buffers
+# that its long-wire repair puts on a leaf net (wire*), which drive register
+# clock pins only. In run T7 one such buffer drove 12 registers of the core
+# configuration and two active registers 20 and 120 um away, whose clock
+# slew then read 89.9 and 150.5 ps.
+proc is_leaf_driver {inst} {
+  set name [$inst getName]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  if {[string match clkbuf_* $name]} {
+    return 1
+  }
+  if {![string match wire* $name]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The builder can leave a leaf driver far from its cluster: in run T4 one
 # sat 40 um from its 14 configuration registers, whose clock slew was then
 # 147 ps at TT. Each clock buffer that drives registers only is moved to the
@@ -55,8 +87,7 @@ set_propagated_clock [all_clocks]
 # that carried one were left in place and reached 89.6 ps of slew.
 set moved_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+  if {![is_leaf_driver $inst]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -108,7 +139,7 @@ puts "leaf clock buffers moved to their registers: $moved_leaves"
 # copy of the leaf buffer at its centre, fed from the same net.
 set split_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+  if {![is_leaf_driver $inst]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -411,7 +442,7 @@ puts [format "worst register clock slew %.1f ps, %d pins over 55 ps" $worst $slo
 # estimate above undercounts
 set far 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![is_leaf_driver $inst]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
