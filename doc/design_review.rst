@@ -105,15 +105,16 @@ First review
      - ``active`` against the partition root gate, whose clock is early by
        the insertion delay, leaves −36 to +14 ps at a 35% inside budget.
      - serious
-     - ``active`` budgeted 30% outside and 70% inside, driven from the spine
-       centre.
-     - gating checks in sign-off slack at the partition (run R2) and the
-       top (run T5, slack passes); the top's datapath gate enable now comes
-       from a register of its own. Flat, the gating check passes at every
-       partition with at least 165.7 ps at SS (run T6) and 176.0 ps (run
-       C5), although the top's path overruns its 30% share at all four
-       pins, by 18.2 to 55.9 ps (run C5, ``scripts/active_timing.tcl``;
-       specification, Clocks, gating and modes).
+     - ``active`` budgeted 30% outside and 70% inside. One register for each
+       partition, kept apart in synthesis and held in the spine above the
+       partition's pin, clocked from the partition's own clock branch
+       (specification, Clocks, gating and modes).
+     - gating checks in sign-off slack at the partition and the top; ``make
+       check-active`` in ``make signoff`` fails on a gating miss or on a
+       top path over the 30% share, flat on the routed netlists of both
+       levels. It failed on the ``base`` top of run C6, whose one merged
+       register overran the share by 18.2 to 55.9 ps; run @T8@ gives
+       @DR13@.
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF, which leaves −4 to +3 ps against the SRAMs' 50 ps hold

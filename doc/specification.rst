@@ -473,66 +473,62 @@ reaches the logic behind a closed gate. What stays clocked while the group is
 idle is the ungated top control, the clock tree up to the gates and the ring
 domain.
 
-The RTL of the input stage has one ``active`` register for each partition, all
-loaded with the same value, and synthesis merges them into one register, which
-drives the ``active`` pins of all four partitions. In run T6 that register is
-``u_input_stage.active[0]``, and it also stands in for ``datapath_active``,
-which holds the same value and opens the top's datapath gate. One register
-serves because the four enables are equal on every cycle and the gating check
-at every root gate passes with it. The root gate takes ``active`` on a clock
-that is early by the partition's insertion delay, so the partition's
-constraints keep 70% of the period inside and leave the top 30% (266.4 ps)
-from the mean clock arrival at the partition's registers to the ``active``
-pin. The top's own constraints hold no figure for ``active``, which the top
-times against the partition's timing view. The placement of run T6 stands the
-register in the spine at x = 142.4 um, 53 um west of its centre, so the
-farthest pin, that of ``u_subcarrier3``, lies about 200 um east of it.
+The RTL of the input stage has one ``active`` register for each partition
+and ``datapath_active`` for the top's datapath gate, all loaded with the same
+value. Synthesis would merge them into one register, as it did up to run C6,
+and that register then drove all four pins from one place in the spine, up to
+200 um from the farthest. Synthesis therefore keeps the five registers apart
+(a keep attribute set by ``flow/cpr_group/synth_keep.tcl``, not an RTL
+change), and the floorplan holds each ``active`` register in the spine's
+first row straight above its partition's ``active`` pin, which lies beside the
+partition's clock pin.
 
-.. list-table:: Timing of ``active`` at SS
+The root gate takes ``active`` on a clock that is early by the partition's
+insertion delay, so the partition's constraints keep 70% of the period inside
+and leave the top 30% (266.4 ps), counted from the mean clock arrival at the
+partition's registers to the ``active`` pin. The top's own constraints hold
+no figure for ``active``, which the top times against the partition's timing
+view, where the gating check has far more room. ``make check-active``
+(``scripts/active_timing.tcl``) therefore reads both levels' routed netlists
+flat (func, SS) and fails if the gating check at any root gate misses or if
+the top's path, from the mean clock arrival at that partition's registers to
+the first cell behind its pin, exceeds the share. It runs in ``make signoff``
+for both revisions.
+
+Each ``active`` register is clocked from the partition's own clock branch:
+the top's tree hangs it on the net that drives the partition's clock pin and
+delays it from there to the top registers' target with buffers beside it
+(Clock distribution). On a leaf of the ungated register tree, more than
+100 um away for the outer partitions, its clock came 105 to 124 ps after the
+partition registers' mean once routed (run T7), and the top's path to
+``u_subcarrier3`` took 266.0 of the 266.4 ps.
+
+.. list-table:: Timing of ``active`` at SS, flat, routed
    :header-rows: 1
 
    * - Partition pin
-     - Run T3, slack at the top with placed partition views and ideal clocks
-     - Run T6, slack of the gating check at the root gate, flat
-     - Run T6, top's path to the pin, flat (share 266.4 ps)
+     - Run C6, one merged register: gating slack, top's path
+     - Run T7, four registers on leaves of the register tree
+     - Run @T8@, four registers on the partitions' clock branches
    * - ``u_subcarrier0/active``
-     - not recorded
-     - +189.1 ps
-     - 307.6 ps
+     - +182.8 ps, 315.9 ps
+     - +278.8 ps, 226.9 ps
+     - @A0@
    * - ``u_subcarrier1/active``
-     - not recorded
-     - +230.7 ps
-     - 267.8 ps
+     - +214.6 ps, 284.6 ps
+     - +359.5 ps, 148.8 ps
+     - @A1@
    * - ``u_subcarrier2/active``
-     - not recorded
-     - +197.0 ps
-     - 298.4 ps
+     - +191.8 ps, 307.9 ps
+     - +315.1 ps, 189.9 ps
+     - @A2@
    * - ``u_subcarrier3/active``
-     - +470.6 ps
-     - +165.7 ps
-     - 328.1 ps
+     - +176.0 ps, 322.3 ps
+     - +237.1 ps, 266.0 ps
+     - @A3@
 
-On run C5 the gating check was read again with ``make report-active``
-(``scripts/active_timing.tcl``) on the flat routed netlists (func, SS). It passes with 182.8, 214.6, 191.8
-and 176.0 ps at ``u_subcarrier0`` to ``u_subcarrier3``, each from the one
-``active`` register. The same session gives the top's path to each pin,
-counted from the mean clock arrival at that partition's registers to the
-first cell behind the pin: 315.9, 284.6, 307.9 and 322.3 ps, so the top
-overruns its 266.4 ps share by 49.5, 18.2, 41.5 and 55.9 ps (run T6: 41.2,
-1.4, 32.0 and 61.7 ps). The cause of the change from T6 was not looked
-into. The overrun stands as an open item: the 30% share is the plan's split
-of the gating check, and the check itself, whose path crosses both levels,
-passes at every pin.
-
-Run T3 recorded the figure of ``u_subcarrier3`` only. The flat figures of run
-T6 come from the routed netlists of both levels with their extracted
-parasitics, in the func mode. The top's path is counted from the mean clock
-arrival at the partition's registers to the first cell behind the pin. It
-overruns the top's share at all four pins, by 1.4 to 61.7 ps, because the
-register's own clock arrives 41 ps after the top's mean and one buffer drives
-the 200 um of wire to ``u_subcarrier2`` and ``u_subcarrier3``. The gating
-check still passes at every partition with at least 165.7 ps, since the path
-inside the partition takes far less than its 70%.
+The T7 figures are from its routed database before the ECO stage, those of
+C6 and @T8@ from the final databases.
 
 Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
 Each partition has four chains. The top has 17: chains 0 to 15 each pass
@@ -639,6 +635,17 @@ The partition flow writes these figures beside its views, and the top's tree
 balances each partition clock pin so that this mean meets the mean of the
 top's own registers. The hierarchy allows 595 ps of insertion and 100 ps of
 skew. The top of run T6 gives 492.2 ps and 61.7 ps at SS.
+
+The four ``active`` registers stand above the partitions' pins, away from
+the ungated register tree in the spine. Each is taken off its leaf before the
+branches are balanced and hung on the net that drives its partition's clock
+pin, whose last buffers stand beside the pin, and a chain of buffers beside
+the register delays it to the target of the top's registers. That costs 57
+clock buffers, and the register's clock shares the partition's branch down to
+the pin, so the gating check's launch and capture clocks part only there. The
+builder's long-wire buffers (``wire*``) that drive register clock pins only
+are moved and split like its own leaf buffers (run T7 left two registers on
+one at 89.9 and 150.5 ps of slew).
 
 The monitor SRAMs hang on the monitor gate through one buffer, and the gate
 is moved up its branch until they lead the earliest register that feeds them

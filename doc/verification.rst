@@ -62,9 +62,12 @@ limit of 1%, the busy window read as idle, and a missing SPEF),
 ``scripts/flat_timing.tcl`` (the partition SPEF given for the top, a missing
 netlist, the top netlist given for the partition, and a period 100 ps
 shorter) and ``scripts/clock_hierarchy.tcl`` (100 ps of source latency, which
-breaks the insertion limit).
+breaks the insertion limit) and ``scripts/active_timing.tcl`` (the ``base``
+top of run C6, whose one merged ``active`` register overruns the top's 30%
+share at all four partitions, by 18.2 to 55.9 ps).
 
-The flat checks (``make check-flat-timing`` and ``make check-clocks``) read
+The flat checks (``make check-flat-timing``, ``make check-clocks`` and
+``make check-active``) read
 both levels' routed netlists with each partition copy's own SPEF, one corner
 a session. They read the kit's sequential Liberty through a copy without the
 clock gate's ``(ENA) + (!ENA * SE)`` condition, because OpenSTA otherwise

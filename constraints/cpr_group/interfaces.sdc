@@ -7,9 +7,13 @@ set ring_reference [at_mean_arrival ring_clk]
 set core_period [get_property [get_clocks core_clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]
 
-# symbols in, west edge
+# symbols in, west edge; the flow may ask less hold time than sign-off
+# (symbol_input_min, flow.sdc), the sign-off modes ask none
+if {![info exists symbol_input_min]} {
+  set symbol_input_min 0
+}
 set_input_delay {*}$core_reference -max [expr {$symbol_budget * $core_period}] [get_ports sym_in_*]
-set_input_delay {*}$core_reference -min 0 [get_ports sym_in_*]
+set_input_delay {*}$core_reference -min $symbol_input_min [get_ports sym_in_*]
 
 # symbols out, east edge
 set_output_delay {*}$core_reference -max [expr {$symbol_budget * $core_period}] [get_ports sym_out_*]

@@ -298,6 +298,30 @@ proc move_up {iterm arrival} {
   estimate_parasitics -placement
 }
 
+# Take out the clock buffers that drive nothing but dummy loads after a
+# sink left the net, with those loads, up the branch.
+proc remove_unloaded {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+      return
+    }
+    foreach iterm [loads_of $net] {
+      if {![string match clkload* [[$iterm getInst] getName]]} {
+        return
+      }
+    }
+    foreach iterm [loads_of $net] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 # Delay the loads of a net by a chain of buffers at their centre, one at a
 # time, until the measured clock pins arrive no earlier than the target.
 set delay_count 0
@@ -325,6 +349,51 @@ proc delay_loads {net loads measured target} {
 # enable the most time.
 set monitor_gate [[driver_of $monitor_net] getInst]
 set register_tree [$block findNet core_clk_regs]
+
+# Each partition's active register stands in the spine beside the
+# partition's clock pin, 100 um and more from the ungated register tree for
+# the outer partitions. On a leaf of that tree, split off to it over the
+# long wire, the register's clock arrived 105 to 124 ps after the mean of
+# the partition's registers once routed (run T7), which the top's 30% share
+# on active can't carry. It is hung on the net that drives the partition's
+# clock pin, whose last buffers stand beside the pin, and delayed from there
+# to the registers' target by buffers of its own. It leaves its leaf before
+# the branches are measured, and joins the pin's net once that is built.
+proc active_register {partition} {
+  set net [[$partition findITerm active] getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_clock_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no register drives [$partition getName]/active"
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_subcarrier"} {
+    lappend partitions $inst
+  }
+}
+set active_clocks {}
+foreach inst $partitions {
+  set clock [[active_register $inst] findITerm CLK]
+  set old [$clock getNet]
+  $clock disconnect
+  remove_unloaded $old
+  lappend active_clocks $clock
+}
+estimate_parasitics -placement
+
 set branches [list $register_tree]
 set gates {}
 foreach inst [$block getInsts] {
@@ -342,12 +411,6 @@ puts [format "register branches: latest mean %.1f ps" $target]
 # Partition pins go up their branch first. A pin that can't get early
 # enough for its registers to meet the target sets a later target for
 # every branch.
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cpr_subcarrier"} {
-    lappend partitions $inst
-  }
-}
 foreach inst $partitions {
   set pin [$inst findITerm core_clk]
   if {[latency $pin] > $target - $partition_insertion + 8.0} {
@@ -368,6 +431,17 @@ foreach inst $partitions {
   set pin [$inst findITerm core_clk]
   delay_loads [$pin getNet] [list $pin] [list $pin] [expr {$target - $partition_insertion}]
   puts [format "%s: pin %.1f ps, registers at %.1f ps" [$inst getName] [latency $pin] [expr {[latency $pin] + $partition_insertion}]]
+}
+
+foreach inst $partitions clock $active_clocks {
+  set pin [$inst findITerm core_clk]
+  $clock connect [$pin getNet]
+  estimate_parasitics -placement
+  delay_loads [$pin getNet] [list $clock] [list $clock] $target
+  lassign [$clock getAvgXY] ok x y
+  lassign [[driver_of [$pin getNet]] getAvgXY] ok driver_x driver_y
+  puts [format "%s: active register %.1f ps, on the pin's net, whose driver is %.1f um from it" [$inst getName] [latency $clock] \
+    [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
 }
 
 # The SRAMs hang on the monitor gate through one buffer. The gate then
