@@ -509,26 +509,26 @@ partition registers' mean once routed (run T7), and the top's path to
    * - Partition pin
      - Run C6, one merged register: gating slack, top's path
      - Run T7, four registers on leaves of the register tree
-     - Run @T8@, four registers on the partitions' clock branches
+     - Run T8, four registers on the partitions' clock branches
    * - ``u_subcarrier0/active``
      - +182.8 ps, 315.9 ps
      - +278.8 ps, 226.9 ps
-     - @A0@
+     - +391.1 ps, 145.1 ps
    * - ``u_subcarrier1/active``
      - +214.6 ps, 284.6 ps
      - +359.5 ps, 148.8 ps
-     - @A1@
+     - +416.0 ps, 121.7 ps
    * - ``u_subcarrier2/active``
      - +191.8 ps, 307.9 ps
      - +315.1 ps, 189.9 ps
-     - @A2@
+     - +418.2 ps, 120.1 ps
    * - ``u_subcarrier3/active``
      - +176.0 ps, 322.3 ps
      - +237.1 ps, 266.0 ps
-     - @A3@
+     - +379.9 ps, 155.4 ps
 
-The T7 figures are from its routed database before the ECO stage, those of
-C6 and @T8@ from the final databases.
+The T7 and T8 figures are from their routed databases before the ECO stage,
+those of C6 from its final database.
 
 Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
 Each partition has four chains. The top has 17: chains 0 to 15 each pass
