@@ -14,6 +14,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# An enable input that comes from an input port through the buffers that
+# repair built toward the port's far loads takes the port's own net, or
+# that of its port buffer, instead. In run T8 sym_in_valid ran from its west-edge pin 134 um east to
+# the input stage's logic, and from the last buffer there back to the input
+# gate's OR beside the pin, 123 ps of wire and gate that left the gate's
+# enable 2.9 ps short at the 50% symbol budget.
+proc port_buffer_net {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return $net
+        }
+      }
+      return ""
+    }
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[string match input* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set net [port_buffer_net [$input getNet]]
+      if {$net ne "" && $net ne [$input getNet]} {
+        puts "enable of [$inst getName]: [[$iterm getInst] getName]/[[$input getMTerm] getName] from [$net getName], was [[$input getNet] getName]"
+        $input disconnect
+        $input connect $net
+      }
+    }
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 
