@@ -113,9 +113,9 @@ First review
        check-active`` in ``make signoff`` fails on a gating miss or on a
        top path over the 30% share, flat on the routed netlists of both
        levels. It failed on the ``base`` top of run C6, whose one merged
-       register overran the share by 18.2 to 55.9 ps; run T8 gives
-       margins of 111.0 to 146.3 ps and gating slacks of 379.9 ps and
-       more, routed, before the ECO stage.
+       register overran the share by 18.2 to 55.9 ps; run T9 gives
+       margins of 77.3 to 151.6 ps and gating slacks of 343.5 ps and
+       more.
    * - DR-14
      - A 50 ps SRAM clock offset made of skipped tree stages shrinks to
        29 ps at FF, which leaves −4 to +3 ps against the SRAMs' 50 ps hold

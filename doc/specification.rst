@@ -509,26 +509,26 @@ partition registers' mean once routed (run T7), and the top's path to
    * - Partition pin
      - Run C6, one merged register: gating slack, top's path
      - Run T7, four registers on leaves of the register tree
-     - Run T8, four registers on the partitions' clock branches
+     - Run T9, four registers on the partitions' clock branches
    * - ``u_subcarrier0/active``
      - +182.8 ps, 315.9 ps
      - +278.8 ps, 226.9 ps
-     - +391.1 ps, 145.1 ps
+     - +396.3 ps, 140.1 ps
    * - ``u_subcarrier1/active``
      - +214.6 ps, 284.6 ps
      - +359.5 ps, 148.8 ps
-     - +416.0 ps, 121.7 ps
+     - +416.8 ps, 120.8 ps
    * - ``u_subcarrier2/active``
      - +191.8 ps, 307.9 ps
      - +315.1 ps, 189.9 ps
-     - +418.2 ps, 120.1 ps
+     - +423.8 ps, 114.8 ps
    * - ``u_subcarrier3/active``
      - +176.0 ps, 322.3 ps
      - +237.1 ps, 266.0 ps
-     - +379.9 ps, 155.4 ps
+     - +343.5 ps, 189.1 ps
 
-The T7 and T8 figures are from their routed databases before the ECO stage,
-those of C6 from its final database.
+The T7 figures are from its routed database before the ECO stage, those of
+C6 and T9 from their final databases.
 
 Full scan uses mux-D flip-flops whose output is inverted, so chains invert.
 Each partition has four chains. The top has 17: chains 0 to 15 each pass
@@ -640,8 +640,8 @@ The four ``active`` registers stand above the partitions' pins, away from
 the ungated register tree in the spine. Each is taken off its leaf before the
 branches are balanced and hung on the net that drives its partition's clock
 pin, whose last buffers stand beside the pin, and a chain of buffers beside
-the register delays it to the target of the top's registers. That costs 57
-clock buffers, and the register's clock shares the partition's branch down to
+the register delays it to the target of the top's registers. That costs 59
+clock buffers in run T9, and the register's clock shares the partition's branch down to
 the pin, so the gating check's launch and capture clocks part only there. The
 builder's long-wire buffers (``wire*``) that drive register clock pins only
 are moved and split like its own leaf buffers (run T7 left two registers on
