@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
 }
 
 # An enable input that comes from an input port through the buffers that
-# repair built toward the port's far loads takes the port's own net, or
-# that of its port buffer, instead. In run T8 sym_in_valid ran from its west-edge pin 134 um east to
+# repair built toward the port's far loads takes that of its port buffer,
+# or a buffer of its own on the port's net, instead. In run T8 sym_in_valid ran from its west-edge pin 134 um east to
 # the input stage's logic, and from the last buffer there back to the input
 # gate's OR beside the pin, 123 ps of wire and gate that left the gate's
 # enable 2.9 ps short at the 50% symbol budget.
@@ -64,6 +64,14 @@ foreach inst [$block getInsts] {
         puts "enable of [$inst getName]: [[$iterm getInst] getName]/[[$input getMTerm] getName] from [$net getName], was [[$input getNet] getName]"
         $input disconnect
         $input connect $net
+        # a port's own net gets a buffer of its own beside the enable
+        if {[llength [$net getBTerms]]} {
+          lassign [[$iterm getInst] getLocation] x y
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+            -load_pins [get_pins [[$iterm getInst] getName]/[[$input getMTerm] getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name [$inst getName]_enable_buffer -net_name [$inst getName]_enable
+        }
       }
     }
   }
