@@ -66,7 +66,14 @@ T9 (commit 38cef83)
    flow's 50% budgets, on two symbol input bits whose hold buffers had been
    routed around the west edge; one round (41 new or resized cells, 82 nets
    routed again) left it at +8.40 ps setup at SS and +6.95 ps hold at FF,
-   and the second round started clean.
+   and the second round started clean. The sign-off command's run on T9's
+   top then failed one item of its ``electrical`` check, ``port_buffers: 1
+   ports meet logic with no buffer or pad between: sym_in_valid``, since
+   the OR took the port's net itself; every other check that ran passed
+   (the run was stopped during DRC). Commit dd8e830 gives the enable a
+   ``BUFx4`` of its own on the port's net beside the gate, +89.6 ps at the
+   50% budget after the CTS stage, and run C7 built that top from a clean
+   checkout.
 
 Results
 -------

@@ -29,14 +29,25 @@ fresh clone with an empty `build/` and ran one
 partition, the `base` top and the `south` revision to GDS, ran the whole
 sign-off command on each as a release run and every project check of both
 revisions, and ended with exit 0 after 2 hours 53 minutes; `make handoff`
-then wrote the views of all three (`runs/make_signoff.rst`). Every database
-of C6 equals that of C5, the earlier clean run in three passes, byte for
-byte. The commits after b61cfbe add the records of C6 and `make
-report-active`, a report read from the routed netlists. It adds a case to
-`scripts/flat_timing.sh` and shares the clocks check's procedures for
-register clock latencies, which moved into `scripts/flat_design.tcl`; on C6's databases
-`make check-clocks` and `make check-flat-timing` then printed C6's lines
-again, line for line. No input of a stage changed.
+then wrote the views of all three (`runs/make_signoff.rst`). The targets
+table below gives its figures.
+
+After the release, the top's share of the `active` path was closed in the
+flow (`runs/cpr_group_active.rst`). In release 1.0 one merged register
+drove all four partitions' `active` pins, and the top's path took up to
+322.3 ps of its 266.4 ps share. Synthesis now keeps one register for each
+partition, the floorplan holds each above its partition's pin, the tree
+clocks it from the partition's own clock branch, and `make check-active`
+in `make signoff` fails a path over the share. On the `base` top of run T9
+the margins are 77.3 to 151.6 ps, and skew through the hierarchy fell from
+57.6 to 49.1 ps at SS. Two flow changes came with it: the flow counts
+`sym_in_*` hold from 5 ps after the mean clock arrival (sign-off from the
+mean), and the input gate's enable takes `sym_in_valid` through a buffer of
+its own beside the gate. The `south` revision's frozen exceptions now name
+the output bus's port buffers by a pattern (`obuf_sym_out_*`) that holds
+for any build of the `base` top. Run C7, one clean `make signoff` with
+release runs at dd8e830, is to give release 1.1; until its record lands
+here, release 1.0 is the signed-off state.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
@@ -52,17 +63,9 @@ the east half of the south edge and tightens both symbol budgets to 50%
 
 Open:
 
-* The top's path to each partition's `active` pin takes 284.6 to 322.3 ps
-  (runs C5 and C6, `make report-active`), over the 30% share (266.4 ps) that the
-  plan gives the top, by 18.2 to 55.9 ps. The gating check at the
-  partition's root gate, whose path crosses both levels, passes by 176.0 ps
-  or more in flat timing (runs C5 and C6). Synthesis merged the four `active` registers into
-  one, and the specification gives the reason one serves.
-* The `south` revision's `frozen.except` in `signoff/cpr_group_south.toml`
-  names the 13 port buffers that its repair round resized, by their names in
-  the `base` database of runs C4 to C6. A `base` built differently would name
-  its buffers differently, and the list would have to be written again from
-  the sign-off command's `placement` failure.
+* Release 1.1 waits on run C7 (above). The `base` top at dd8e830 is T9's
+  flow with the enable buffer added at the CTS stage, so its routing, ECO
+  rounds and sign-off are C7's own, and none of them has been read yet.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
