@@ -142,7 +142,10 @@ Sign-off
    runs/signoff.csv has no row for cpr_group_south: run once with --record, and commit it
 
 The 13 moved port buffers were added to ``frozen.except`` beside
-``sym_out_*``, with their reason, and a whole run with ``--record`` gave
+``sym_out_*``, with their reason (from commit 96cf752 on, the ``base``
+placement stage names the bus's port buffers ``obuf_<port>`` and the
+exception is the pattern ``obuf_sym_out_*``, which holds for any build of
+the ``base`` top), and a whole run with ``--record`` gave
 ``SIGNOFF PASS cpr_group_south: 30 passed``. Its ``frozen`` figures are the
 counts of the revision against the base:
 
