@@ -122,3 +122,23 @@ check-clocks``, func):
 The cost is 59 clock buffers on an ungated branch, four flops and the
 buffers of their scan and data links, and a hold requirement on
 ``sym_in_*`` in the flow 5 ps below sign-off's.
+
+South rounds on T9 (run S2)
+---------------------------
+
+The ``south`` rounds ran on T9's top in the working tree. The repair round
+sized up 6 of the bus's port buffers and added 3 buffers on nets over the
+slew limit; legalization moved 5 of the sized buffers:
+
+.. code-block:: none
+
+   round final: 3 cells added, 6 resized, 5 moved, 18 nets routed again
+   worst slack max 8.99
+   worst slack min 7.07
+
+``signoff run signoff/cpr_group_south.toml --only frozen`` on S2 passed with
+the pattern exception (``frozen 8 of 8 items passed``, ``placement:
+frozen.except allows 5 changes``), and ``scripts/eco_changes.tcl`` gave
+``PASS changes: 8 cells added or moved, 0.05% of 16982 (at most 3.0%)`` and
+``PASS registers: 2374 on their base clock nets and chain positions, 0 of
+them moved``. No other check ran on S2.

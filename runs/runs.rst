@@ -185,6 +185,50 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,216.6, 2,217.0
      - ``make_signoff.rst``
+   * - T7
+     - b18e9da
+     - cpr_group
+     - routed, before the ECO stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``cpr_group_active.rst``
+   * - T8
+     - fbcc500
+     - cpr_group
+     - ECO stage, three rounds (flow constraints, 50% symbol budgets)
+     - −2.94
+     - −2.94
+     - +6.19
+     - 217 at first, then 0
+     - 0
+     - not read
+     - ``cpr_group_active.rst``
+   * - T9
+     - 38cef83
+     - cpr_group
+     - ECO stage, one round (flow constraints, 50% symbol budgets)
+     - +8.40
+     - 0
+     - +6.95
+     - 0
+     - 0
+     - not read
+     - ``cpr_group_active.rst``
+   * - S2
+     - c7d4c43
+     - ``south`` on T9
+     - both rounds; ``frozen`` check of the sign-off command
+     - +8.99
+     - 0
+     - +7.07
+     - 0
+     - not read
+     - not read
+     - ``cpr_group_active.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -220,3 +264,8 @@ C4's byte for byte, and its ``south`` database equals S1's.
 C6 is the release run: one ``make signoff`` with release runs and then
 ``make handoff``, from a fresh clone at the tagged commit, in 2 hours 53
 minutes, every database equal to C5's byte for byte.
+T7 to T9 are the top rebuilt from synthesis with one ``active`` register for
+each partition, stage by stage in the working tree on the partition of
+C4 to C6, and S2 the ``south`` rounds on T9's top (``cpr_group_active.rst``).
+T9's top fails the sign-off command's ``port_buffers`` item, which
+dd8e830 fixes, so T9 and S2 are steps, not sign-off databases.
