@@ -219,7 +219,7 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not read
      - ``cpr_group_active.rst``
    * - S2
-     - c7d4c43
+     - 38cef83
      - ``south`` on T9
      - both rounds; ``frozen`` check of the sign-off command
      - +8.99
