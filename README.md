@@ -148,7 +148,8 @@ through its ECO rounds, then the `south` rounds on the routed `base`), runs
 the whole sign-off command on the partition and on each revision, and then
 the project's own checks on each revision: `check-scan`, `check-vt` and
 `check-idle-power` on the routed databases, `check-flat-timing` and
-`check-clocks` (both levels flat), `check-floorplan` and `xcheck`, and for
+`check-clocks` and `check-active` (both levels flat), `check-floorplan`
+and `xcheck`, and for
 `south` also `check-south-changes` (cells added and moved, registers on their
 base clock leaf and chain position), `pin-order` and `check-clock-revision`
 (clocks within 5 ps of `base`). `SIGNOFF_FLAGS=--release` makes each sign-off
@@ -171,4 +172,5 @@ coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks run beside the partition's
 flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
-0 failed in 516 s (commit 7f70423).
+0 failed in 825 s at commit dd8e830, run at lower priority beside run C7
+(516 s alone at 7f70423).
