@@ -343,3 +343,88 @@ at the 50% symbol budgets, so the ``base`` figures at 50% now come from its
 own run: ``sym_in_*`` +48.8 ps setup at SS and +21.4 ps hold at FF,
 ``sym_out_*`` +246.0 ps and +34.2 ps; ``south`` ``sym_in_*`` +48.3 and
 +21.5 ps, ``sym_out_*`` +126.0 and +90.0 ps.
+
+Run C7
+------
+
+C7 is one ``make signoff`` from a fresh clone at dd8e830, the commit with one
+``active`` register for each partition (``cpr_group_active.rst``), with an
+empty ``build/`` and HOME and the same command lines and environment as C6:
+
+.. code-block:: none
+
+   make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release
+   make -k handoff THREADS=8
+
+It started at 07:27, beside the working tree's ``south`` rounds of run S2
+and a CI run until about 08:05. Two earlier starts of C7, at 59d1611 and
+38cef83, were stopped when the working tree showed the faults that
+38cef83 and dd8e830 fix; their logs are not part of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Step ended
+   * - 08:17
+     - partition sign-off run (started after the partition's GDS and views)
+   * - 08:45
+     - ``base`` top after two ECO rounds (40 new or resized cells, the
+       second round starting clean at +9.29 ps setup and +8.07 ps hold
+       with the flow's constraints)
+   * - 09:16
+     - ``base`` sign-off run
+   * - 09:26
+     - ``base`` project checks, one of them failing (below)
+
+The sign-off command's own lines:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both are release runs, and the ``record`` check passed at both levels:
+every main figure lies within 2% of ``runs/signoff.csv`` (a slack within
+2% of the period). The project checks of ``base``:
+
+.. code-block:: none
+
+   PASS vt share cpr_subcarrier: SLVT 24.3% of cells, limit 35%
+   PASS vt share cpr_group: SLVT 5.2% of cells, limit 35%
+   PASS scan shift cpr_subcarrier: 4 chains on build/cpr_subcarrier/final.odb
+   PASS scan shift cpr_group: 17 chains on build/cpr_group/final.odb
+   full load 81.300 mW (workload, 835 to 4926 ns), idle 2.470 mW, idle 3.0% of full load, limit 15%
+   u_subcarrier0/active: gating slack 395.5 ps ...; top's path 140.8 ps ..., share 266.4 ps, margin 125.6 ps
+   u_subcarrier1/active: gating slack 415.5 ps ...; top's path 122.1 ps ..., share 266.4 ps, margin 144.3 ps
+   u_subcarrier2/active: gating slack 422.7 ps ...; top's path 115.7 ps ..., share 266.4 ps, margin 150.7 ps
+   u_subcarrier3/active: gating slack 344.2 ps ...; top's path 188.5 ps ..., share 266.4 ps, margin 77.9 ps
+   PASS active
+   skew                 48.3 ps  limit  100.0  PASS   (SS; insertion 474.3 ps)
+   skew                 41.3 ps  limit  100.0  PASS   (FF; insertion 297.6 ps)
+   func  SS setup worst    -29.3 ps  tns     -29.3 ps      1 violating endpoints  FAIL
+            -29.3  core_rst$_DFF_P_/QN -> u_subcarrier3/input_valid$_SDFF_PP0_/D
+   func  FF hold  worst      8.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift SS setup worst    578.0 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift FF hold  worst      8.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   FAIL timing: see build/flat/timing_*.log
+   61 passed, 0 failed                                  (check-floorplan)
+
+The dots stand for the start and end points, which are the ``active``
+registers and the root gates. ``xcheck`` passed.
+
+Flat timing misses by 29.3 ps at SS on one path: from the registered core
+reset through the top's reset logic into ``u_subcarrier3``'s ``rst_n`` pin
+and on to ``input_valid``. Read flat, the top's part of it is weak: a
+``BUFx2`` drives 17.4 fF, an ``AND3x1`` and an ``AO21x2`` with 11 loads
+reach 177 and 181 ps of slew, and the last ``BUFx2`` drives 34.7 fF of
+wire to the partition, so the first cell behind the pin sees 333.6 ps of
+slew and is reached 1,111.4 ps after the launching edge: 653.3 ps after the
+mean clock arrival at the partition's registers (458.1 ps), where the
+partition's constraints leave the top 65% (577.2 ps). The top's own flow and its sign-off run time the pin against the
+partition's timing view, which passes the path, and so nothing repaired it.
+In run C6 the worst flat setup path was the same kind, from the core reset
+into ``u_subcarrier0``'s ``input_valid``, at +6.4 ps. The fix is not made:
+it needs the top's flow to hold the partitions' input budgets (as
+``make check-active`` now holds the ``active`` share) and a limit on the
+transition at the partition pins, and then a new clean run.

@@ -229,6 +229,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not read
      - not read
      - ``cpr_group_active.rst``
+   * - C7
+     - dd8e830
+     - both levels, both revisions
+     - clean checkout, one ``make signoff``, release runs
+     - +9.29 (``base``, flow constraints)
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - not read
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -268,4 +279,7 @@ T7 to T9 are the top rebuilt from synthesis with one ``active`` register for
 each partition, stage by stage in the working tree on the partition of
 C4 to C6, and S2 the ``south`` rounds on T9's top (``cpr_group_active.rst``).
 T9's top fails the sign-off command's ``port_buffers`` item, which
-dd8e830 fixes, so T9 and S2 are steps, not sign-off databases.
+dd8e830 fixes, so T9 and S2 are steps, not sign-off databases. C7 is the
+clean run at dd8e830: both sign-off runs read so far pass, and flat timing
+of its ``base`` top misses by 29.3 ps on the core reset into
+``u_subcarrier3`` (``make_signoff.rst``).

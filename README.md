@@ -38,16 +38,23 @@ drove all four partitions' `active` pins, and the top's path took up to
 322.3 ps of its 266.4 ps share. Synthesis now keeps one register for each
 partition, the floorplan holds each above its partition's pin, the tree
 clocks it from the partition's own clock branch, and `make check-active`
-in `make signoff` fails a path over the share. On the `base` top of run T9
-the margins are 77.3 to 151.6 ps, and skew through the hierarchy fell from
-57.6 to 49.1 ps at SS. Two flow changes came with it: the flow counts
-`sym_in_*` hold from 5 ps after the mean clock arrival (sign-off from the
-mean), and the input gate's enable takes `sym_in_valid` through a buffer of
-its own beside the gate. The `south` revision's frozen exceptions now name
-the output bus's port buffers by a pattern (`obuf_sym_out_*`) that holds
-for any build of the `base` top. Run C7, one clean `make signoff` with
-release runs at dd8e830, is to give release 1.1; until its record lands
-here, release 1.0 is the signed-off state.
+in `make signoff` fails a path over the share. Two flow changes came with
+it: the flow counts `sym_in_*` hold from 5 ps after the mean clock arrival
+(sign-off from the mean), and the input gate's enable takes `sym_in_valid`
+through a buffer of its own beside the gate. The `south` revision's frozen
+exceptions now name the output bus's port buffers by a pattern
+(`obuf_sym_out_*`) that holds for any build of the `base` top.
+
+Run C7, one clean `make signoff` with release runs at dd8e830
+(`runs/make_signoff.rst`), gave `SIGNOFF PASS` on the partition (29
+passed) and on the `base` top (30 passed), both release runs, and
+`make check-active` passed with margins of 77.9 to 150.7 ps; skew through
+the hierarchy is 48.3 ps at SS (57.6 ps in C6). But `make
+check-flat-timing` failed on `base`: one path, from the registered core
+reset through the top's reset logic into `u_subcarrier3`'s `rst_n` and
+`input_valid`, misses setup at SS by 29.3 ps flat. The sign-off command
+times that pin through the partition's timing view and passes it. So
+release 1.1 is not declared, and release 1.0 remains the signed-off state.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
@@ -63,9 +70,17 @@ the east half of the south edge and tightens both symbol budgets to 50%
 
 Open:
 
-* Release 1.1 waits on run C7 (above). The `base` top at dd8e830 is T9's
-  flow with the enable buffer added at the CTS stage, so its routing, ECO
-  rounds and sign-off are C7's own, and none of them has been read yet.
+* Flat setup at SS misses by 29.3 ps on the core reset into
+  `u_subcarrier3` in run C7 (dd8e830), the only failing check of that run
+  read so far. The top's reset logic drives the partition pin through a
+  `BUFx2` at 235 ps of slew, 653.3 ps after the partition registers' mean
+  clock arrival against the 577.2 ps that the partition's constraints leave
+  the top. The top's flow holds the `active` share but no other partition
+  input budget, and no limit on the transition at the partition pins; both
+  are the fix, then a new clean run. In release 1.0 (C6) the same kind of
+  path passed flat by 6.4 ps.
+* The `south` revision of C7 was still in its rounds when this was
+  written; its results are not read here.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
