@@ -119,6 +119,13 @@ check-clocks``, func):
      - 24
      - 84, 59 of them for the ``active`` registers
 
+Run C7 (dd8e830, clean checkout) gives margins of 125.6, 144.3, 150.7 and
+77.9 ps with gating slacks of 344.2 ps and more, skew of 48.3 ps at SS and
+41.3 ps at FF, and insertion of 474.3 and 297.6 ps. Its idle power is
+2.47 mW against 81.30 mW at full load (3.0%, estimate; 2.03 mW in C6): the
+``active`` registers' delay chains and the ungated branches they hang on
+toggle while the group is idle.
+
 The cost is 59 clock buffers on an ungated branch, four flops and the
 buffers of their scan and data links, and a hold requirement on
 ``sym_in_*`` in the flow 5 ps below sign-off's.
