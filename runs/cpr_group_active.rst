@@ -149,3 +149,16 @@ frozen.except allows 5 changes``), and ``scripts/eco_changes.tcl`` gave
 ``PASS changes: 8 cells added or moved, 0.05% of 16982 (at most 3.0%)`` and
 ``PASS registers: 2374 on their base clock nets and chain positions, 0 of
 them moved``. No other check ran on S2.
+
+Open
+----
+
+Flat setup of C7's ``base`` top misses by 29.3 ps at SS on the path from
+the registered core reset into ``u_subcarrier3``'s ``rst_n`` pin and on to
+``input_valid`` (``make_signoff.rst``, run C7). In C6 the worst path to
+that register started at ``u_input_stage.assigned`` and passed by 11.8 ps,
+and the worst flat path of all, into ``u_subcarrier0``, by 6.4 ps. The
+rebuilt top's reset logic toward the partitions came out weaker (a
+``BUFx2`` rebuffer, an ``AND3x1`` and an ``AO21x2`` at 177 to 181 ps of
+slew, and a last ``BUFx2`` on 34.7 fF), because the top times the
+partition pins only through the partitions' views, which pass the path.
