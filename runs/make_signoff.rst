@@ -376,6 +376,11 @@ and a CI run until about 08:05. Two earlier starts of C7, at 59d1611 and
      - ``base`` sign-off run
    * - 09:26
      - ``base`` project checks, one of them failing (below)
+   * - 10:06
+     - ``south`` pins and repair rounds (1 cell added, 3 port buffers
+       resized, 3 moved), extracted and streamed
+   * - 10:27
+     - ``south`` sign-off run
 
 The sign-off command's own lines:
 
@@ -383,10 +388,12 @@ The sign-off command's own lines:
 
    SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cpr_group_south: 31 passed; not applicable: antenna, rebuilt, faults
 
-Both are release runs, and the ``record`` check passed at both levels:
+All three are release runs, and the ``record`` check passed at both levels:
 every main figure lies within 2% of ``runs/signoff.csv`` (a slack within
-2% of the period). The project checks of ``base``:
+2% of the period), so nothing was recorded again. The project checks of
+``base``:
 
 .. code-block:: none
 
@@ -428,3 +435,27 @@ into ``u_subcarrier0``'s ``input_valid``, at +6.4 ps. The fix is not made:
 it needs the top's flow to hold the partitions' input budgets (as
 ``make check-active`` now holds the ``active`` share) and a limit on the
 transition at the partition pins, and then a new clean run.
+
+The project checks of ``south`` read at 10:30, with the revision's
+constraints at 50%:
+
+.. code-block:: none
+
+   PASS scan shift cpr_group: 17 chains on build/cpr_group_south/final.odb
+   PASS changes: 4 cells added or moved, 0.02% of 16971 (at most 3.0%)
+   PASS registers: 2374 on their base clock nets and chain positions, 0 of them moved
+   PASS vt share cpr_group: SLVT 5.2% of cells, limit 35%
+   PASS active                        (margins 125.6, 144.3, 150.7 and 74.8 ps)
+   skew                 46.6 ps  limit  100.0  PASS   (SS; insertion 474.7 ps)
+   skew                 41.4 ps  limit  100.0  PASS   (FF; insertion 297.9 ps)
+   func  SS setup worst    -28.8 ps  tns     -33.0 ps      2 violating endpoints  FAIL
+            -28.8  core_rst$_DFF_P_/QN -> u_subcarrier3/input_valid$_SDFF_PP0_/D
+             -4.2  sym_in_data[233] -> u_input_stage.beat_data[233]$_DFF_P_/D
+   FAIL timing: see build/flat_south/timing_*.log
+
+The reset path misses as in ``base``. The second miss, a symbol input bit
+at the 50% budget, is timed flat against the mean clock arrival of all
+registers of both levels, and at +9.65 ps in the revision's repair round and
+in its sign-off run against that of the top's registers only; it was not
+looked into further. The idle power, floorplan and clock-revision checks of
+``south`` and ``make handoff`` had not ended when this was written.

@@ -49,7 +49,8 @@ Run C7, one clean `make signoff` with release runs at dd8e830
 (`runs/make_signoff.rst`), gave `SIGNOFF PASS` on the partition (29
 passed) and on the `base` top (30 passed), both release runs, and
 `make check-active` passed with margins of 77.9 to 150.7 ps; skew through
-the hierarchy is 48.3 ps at SS (57.6 ps in C6). But `make
+the hierarchy is 48.3 ps at SS (57.6 ps in C6). The `south` revision on it
+gave `SIGNOFF PASS` too (31 passed, release run). But `make
 check-flat-timing` failed on `base`: one path, from the registered core
 reset through the top's reset logic into `u_subcarrier3`'s `rst_n` and
 `input_valid`, misses setup at SS by 29.3 ps flat. The sign-off command
@@ -79,8 +80,14 @@ Open:
   input budget, and no limit on the transition at the partition pins; both
   are the fix, then a new clean run. In release 1.0 (C6) the same kind of
   path passed flat by 6.4 ps.
-* The `south` revision of C7 was still in its rounds when this was
-  written; its results are not read here.
+* The `south` revision of C7 gave `SIGNOFF PASS` (31 passed, release
+  run), with 4 cells added or moved (0.02%) and every register on its base
+  clock net and chain position. Its flat timing misses on the same reset
+  path (-28.8 ps) and on one symbol input bit at the 50% budget (-4.2 ps,
+  `sym_in_data[233]`), which flat timing measures from the mean clock
+  arrival of both levels' registers. Its idle-power, floorplan and
+  clock-revision checks and `make handoff` had not ended when this was
+  written.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
