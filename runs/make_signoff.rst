@@ -455,7 +455,9 @@ constraints at 50%:
 
 The reset path misses as in ``base``. The second miss, a symbol input bit
 at the 50% budget, is timed flat against the mean clock arrival of all
-registers of both levels, and at +9.65 ps in the revision's repair round and
-in its sign-off run against that of the top's registers only; it was not
-looked into further. The idle power, floorplan and clock-revision checks of
+registers of both levels. The revision's sign-off run, which counts the
+budget from the mean of the top's registers, gives +2.9 ps of worst setup
+slack at SS (``base``: +9.3 ps setup, +8.1 ps hold; ``south``: +7.5 ps
+hold). Which path that is, and why the two measures differ by 7 ps or more
+on it, was not looked into. The idle power, floorplan and clock-revision checks of
 ``south`` and ``make handoff`` had not ended when this was written.
