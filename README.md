@@ -72,14 +72,14 @@ the east half of the south edge and tightens both symbol budgets to 50%
 Open:
 
 * Flat setup at SS misses by 29.3 ps on the core reset into
-  `u_subcarrier3` in run C7 (dd8e830), the only failing check of that run
-  read so far. The top's reset logic drives the partition pin through a
+  `u_subcarrier3` in run C7 (dd8e830), the only failing check of its
+  `base` top. The top's reset logic drives the partition pin through a
   `BUFx2` at 235 ps of slew, 653.3 ps after the partition registers' mean
   clock arrival against the 577.2 ps that the partition's constraints leave
   the top. The top's flow holds the `active` share but no other partition
   input budget, and no limit on the transition at the partition pins; both
-  are the fix, then a new clean run. In release 1.0 (C6) the same kind of
-  path passed flat by 6.4 ps.
+  are the fix, then a new clean run. In release 1.0 (C6) the worst flat
+  path, into `u_subcarrier0`'s `input_valid`, passed by 6.4 ps.
 * The `south` revision of C7 gave `SIGNOFF PASS` (31 passed, release
   run), with 4 cells added or moved (0.02%) and every register on its base
   clock net and chain position. Its flat timing misses on the same reset
@@ -92,7 +92,7 @@ Open:
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
 
-Closed: specification, reference model, RTL (frozen, below), testbench (10
+Closed in release 1.0 (run C6): specification, reference model, RTL (frozen, below), testbench (10
 runs, bit-exact against the model), coverage, mutants at both levels, the
 four-state reset check, both levels and both revisions routed and streamed
 with DRC and LVS passing, static IR drop, scan shift through all chains,
