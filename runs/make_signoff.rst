@@ -459,5 +459,18 @@ registers of both levels. The revision's sign-off run, which counts the
 budget from the mean of the top's registers, gives +2.9 ps of worst setup
 slack at SS (``base``: +9.3 ps setup, +8.1 ps hold; ``south``: +7.5 ps
 hold). Which path that is, and why the two measures differ by 7 ps or more
-on it, was not looked into. The idle power, floorplan and clock-revision checks of
-``south`` and ``make handoff`` had not ended when this was written.
+on it, was not looked into. The other checks of ``south`` passed:
+
+.. code-block:: none
+
+   full load 84.300 mW (workload, 835 to 4926 ns), idle 2.470 mW, idle 2.9% of full load, limit 15%
+   62 passed, 0 failed                                  (check-floorplan-south)
+
+``make signoff`` then ended with exit 2 at 10:35, after 3 hours 8 minutes,
+because flat timing failed at both revisions. With ``make -k`` it did not
+start ``check-clock-revision``, whose prerequisites had failed. It was run
+by hand in the clone afterwards, on the logs of both clock checks, and
+passed (``PASS clock revision: every figure within 5.0 ps of the base``).
+``make handoff`` wrote the views of the partition and of ``base`` (``PASS
+handoff cpr_subcarrier: 7 files``, ``PASS handoff base: 10 files``); the
+``south`` views were still being written when this was committed.

@@ -85,9 +85,10 @@ Open:
   clock net and chain position. Its flat timing misses on the same reset
   path (-28.8 ps) and on one symbol input bit at the 50% budget (-4.2 ps,
   `sym_in_data[233]`), which flat timing measures from the mean clock
-  arrival of both levels' registers. Its idle-power, floorplan and
-  clock-revision checks and `make handoff` had not ended when this was
-  written.
+  arrival of both levels' registers. Its other checks passed (idle power
+  2.9%, floorplan 62 of 62, and the clock revision within 5 ps of `base`,
+  run by hand because `make -k` skipped it after the failed flat checks).
+  `make signoff` ended with exit 2 after 3 hours 8 minutes.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
