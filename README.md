@@ -11,15 +11,17 @@ exactly 240 cycles.
 
 <img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of the `south` revision (runs S1, C5 and C6,
-the same database): the spine
+The picture is the routed top of the `south` revision of run C7 at
+dd8e830 (release 1.0's, runs S1, C5 and C6, is in the history of the file):
+the spine
 along the north edge with the input bank at the west end, the output bank at
 the east end and the estimation logic and monitor SRAMs in the middle, the
 four partitions in a row below it, shown as abstracts, and the output bus
 (yellow) dropping on M7 over `u_subcarrier3` to its pins on the south edge.
-The `base` revision, with the output bus on the east edge, is in
-`runs/cpr_group_routed.png`, and the partition in
-`runs/cpr_subcarrier_routed.png`.
+The small marks along the bottom of the spine above each partition are the
+`active` registers. The `base` revision of C7, with the output bus on the
+east edge, is in `runs/cpr_group_routed.png`, and the partition, the same
+in C4 to C7, in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
