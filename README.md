@@ -18,8 +18,9 @@ along the north edge with the input bank at the west end, the output bank at
 the east end and the estimation logic and monitor SRAMs in the middle, the
 four partitions in a row below it, shown as abstracts, and the output bus
 (yellow) dropping on M7 over `u_subcarrier3` to its pins on the south edge.
-The small marks along the bottom of the spine above each partition are the
-`active` registers. The `base` revision of C7, with the output bus on the
+The small green marks along the bottom of the spine above each partition,
+absent in C6, are the `active` registers with their clock delay buffers.
+The `base` revision of C7, with the output bus on the
 east edge, is in `runs/cpr_group_routed.png`, and the partition, the same
 in C4 to C7, in `runs/cpr_subcarrier_routed.png`.
 
