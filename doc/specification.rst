@@ -636,6 +636,15 @@ balances each partition clock pin so that this mean meets the mean of the
 top's own registers. The hierarchy allows 595 ps of insertion and 100 ps of
 skew. The top of run T6 gives 492.2 ps and 61.7 ps at SS.
 
+The partition's timing views hold scalar arcs, taken at the drive that the
+partition's own constraints give each input (a ``BUFx2`` beside the pin), so
+they are true for a sharp input only. Each data input of the views therefore
+states a ``max_transition`` of 80 ps, which the top's repair meets and
+sign-off checks at every partition pin. Before the limit, the top of run C7
+brought 418 of the 816 partition inputs in at over 100 ps of transition, and
+``rst_n`` of ``u_subcarrier3`` at 334 ps, which flat timing read 29.3 ps
+short of setup while timing through the views passed it.
+
 The four ``active`` registers stand above the partitions' pins, away from
 the ungated register tree in the spine. Each is taken off its leaf before the
 branches are balanced and hung on the net that drives its partition's clock

@@ -12,6 +12,14 @@ set symbol_budget 0.50
 # global routing overflows). The flow therefore counts symbol inputs from
 # 5 ps after the mean arrival for hold; sign-off counts them from the mean.
 set symbol_input_min 5.0
+# Sign-off counts the symbol budgets from the mean clock arrival at the
+# registers that it sees, the top's own and the partitions' clock pins.
+# Flat timing counts them from the mean over every register of the block,
+# and in run C7 the partitions' registers came 7.4 ps later on average than
+# the top's (u_subcarrier2 and u_subcarrier3 by 13 to 18 ps), so that
+# sym_in_data[233] of the south-edge revision passed sign-off by 2.9 ps and
+# missed flat timing by 4.2 ps. The flow asks 10 ps more on both buses.
+set symbol_setup_margin 10.0
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # scan_en and test_mode are static in both sign-off modes and fan out to

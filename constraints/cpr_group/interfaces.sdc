@@ -7,16 +7,21 @@ set ring_reference [at_mean_arrival ring_clk]
 set core_period [get_property [get_clocks core_clk] period]
 set ring_period [get_property [get_clocks ring_clk] period]
 
-# symbols in, west edge; the flow may ask less hold time than sign-off
-# (symbol_input_min, flow.sdc), the sign-off modes ask none
+# symbols in, west edge; the flow may ask less hold time (symbol_input_min)
+# and more setup time (symbol_setup_margin, flow.sdc) than sign-off; the
+# sign-off modes ask neither
 if {![info exists symbol_input_min]} {
   set symbol_input_min 0
 }
-set_input_delay {*}$core_reference -max [expr {$symbol_budget * $core_period}] [get_ports sym_in_*]
+if {![info exists symbol_setup_margin]} {
+  set symbol_setup_margin 0
+}
+set symbol_max [expr {$symbol_budget * $core_period + $symbol_setup_margin}]
+set_input_delay {*}$core_reference -max $symbol_max [get_ports sym_in_*]
 set_input_delay {*}$core_reference -min $symbol_input_min [get_ports sym_in_*]
 
 # symbols out, east edge
-set_output_delay {*}$core_reference -max [expr {$symbol_budget * $core_period}] [get_ports sym_out_*]
+set_output_delay {*}$core_reference -max $symbol_max [get_ports sym_out_*]
 set_output_delay {*}$core_reference -min 0 [get_ports sym_out_*]
 
 # feedback bus

@@ -30,7 +30,8 @@ for {set round 1} {$round <= 3} {incr round} {
   # Slew is repaired to 20% under the limit, because nets that read 5% under
   # it here came out up to 16 ps over it once rerouted and extracted in run T5.
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6
+  # no buffer is removed, as in the route stage
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 6 -skip_buffer_removal
   repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 
   set changed [legalize_changed $before]

@@ -18,7 +18,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6
+# No buffer is removed: in run T10 the repair took one out of the reset
+# tree behind core_rst, and sym_out_data[5] of the output stage was left at
+# 2.7 ns of slew and -816 ps.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -36,7 +36,41 @@ if {[info exists ::env(ESTIMATED)]} {
     read_spef ${prefix}_$corner.spef
 }
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) ${prefix}_$corner.lib
+set lib ${prefix}_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $lib
+
+# The model's arcs are scalar, taken at the drive that the partition's own
+# constraints give each input (a BUFx2 beside the pin), so they hold for a
+# sharp input only. In run C7 the top brought rst_n to u_subcarrier3 at
+# 334 ps of transition, and flat timing read that path 29 ps short while
+# timing through these views passed it. Each data input of the view states
+# a limit of 80 ps, which the top's repair meets and sign-off checks.
+set input_transition_limit 80.0
+set stream [open $lib]
+set text [read $stream]
+close $stream
+set lines {}
+set pin ""
+set limited 0
+foreach line [split $text \n] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]
+      && $pin ni {core_clk VDD VSS}} {
+    lappend lines "${indent}max_transition : $input_transition_limit;"
+    incr limited
+  }
+  set pin ""
+}
+if {!$limited} {
+  error "no input pin found in $lib"
+}
+set stream [open $lib w]
+puts -nonewline $stream [join $lines \n]
+close $stream
+puts "$lib: $limited inputs limited to $input_transition_limit ps of transition"
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $prefix.lef
