@@ -206,8 +206,11 @@ Known weaknesses
 * The idle power check builds its Verilator bench again on every run, which
   takes about 45 minutes on two threads.
 * In the flat checks, the port budgets count from the mean of every register
-  in the flat design, the partitions' included, so a port hold figure there
-  differs from the top's own report by up to 10 ps.
+  in the flat design, the partitions' included, so a port figure there
+  differs from the top's own report: the mean over both levels came 7.4 ps
+  after the top's in run C7 and 10.5 ps after it in run T10, at SS. The
+  flow asks 10 ps more than sign-off on both symbol budgets for this reason,
+  which T10 showed to be about 0.5 ps short of the difference.
 * In the shift mode, ``core_rst`` and ``ring_rst`` are bounded only by
   ``set_max_delay`` from the reset pins, with no hold check, and the flat
   timing check accepts those two endpoints by name.

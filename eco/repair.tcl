@@ -35,9 +35,15 @@ puts "port buffers resized: $resized_ports"
 
 # the rest as in the base's ECO stage, except that no buffer of the base is
 # removed, since the base placement is frozen
+# Timing repair runs inside an incremental global route, as in the base's
+# ECO stage: without it, the first resize of run T10's revision stopped
+# OpenROAD with a segmentation fault in the global router's callback
+# (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster).
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 6 -skip_buffer_removal
 repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+global_route -end_incremental -congestion_report_file $build_dir/${round}_repair_congestion.rpt
 
 route_round $round $before
 save_stage $round

@@ -3,19 +3,19 @@ cpr_group,bench_latency_cycles,240
 cpr_group,bench_load_end_ns,4926
 cpr_group,bench_load_start_ns,835
 cpr_group,bench_symbols_per_cycle,16
-cpr_group,cell_area_um2,2216.64
+cpr_group,cell_area_um2,2307.68
 cpr_group,core_area_um2,75246.3
 cpr_group,die_area_um2,76424.9
 cpr_group,excepted_endpoints,478
 cpr_group,exceptions,10
-cpr_group,hold_slack_ns,0.006843
+cpr_group,hold_slack_ns,0.006169
 cpr_group,max_delays_ns,0.888
 cpr_group,period_ns,0.888
-cpr_group,power_mw,141.092
-cpr_group,setup_slack_ns,0.010234
-cpr_group,synth_cells,10916
-cpr_group,timed_endpoints,12558
-cpr_group,wire_length_um,327302
+cpr_group,power_mw,141.62
+cpr_group,setup_slack_ns,0.005938
+cpr_group,synth_cells,10972
+cpr_group,timed_endpoints,12574
+cpr_group,wire_length_um,327948
 cpr_group_south,bench_latency_cycles,240
 cpr_group_south,bench_load_end_ns,4926
 cpr_group_south,bench_load_start_ns,835
