@@ -240,6 +240,28 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - not read
      - ``make_signoff.rst``
+   * - T10
+     - 9b266d2
+     - cpr_group
+     - ECO stage, two rounds (flow constraints, 40% symbol budgets and a 10 ps margin)
+     - +5.94
+     - 0
+     - +6.17
+     - 0
+     - 0
+     - 2,307.7
+     - ``cpr_group_partition_inputs.rst``
+   * - C8
+     - 9b266d2
+     - both levels, both revisions
+     - clean checkout; stopped by a machine restart in the ``south`` pins round
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - this page
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -283,3 +305,12 @@ dd8e830 fixes, so T9 and S2 are steps, not sign-off databases. C7 is the
 clean run at dd8e830: both sign-off runs read so far pass, and flat timing
 of its ``base`` top misses by 29.3 ps on the core reset into
 ``u_subcarrier3`` (``make_signoff.rst``).
+T10 is the top rebuilt stage by stage in the working tree on the partition
+views with an 80 ps input transition limit, which closes C7's flat miss
+(``cpr_group_partition_inputs.rst``). Its first ``south`` revision stopped
+with a segmentation fault of the global router in the first repair of the
+final round; c1f93a4 runs that repair inside an incremental global route.
+C8 was the clean run at 9b266d2. Its partition sign-off run gave
+``SIGNOFF PASS`` and its ``base`` sign-off groups read so far passed before
+a machine restart ended it in the ``south`` pins round; its build folder was
+lost with the machine, so no figure of it is kept here.
