@@ -474,3 +474,107 @@ passed (``PASS clock revision: every figure within 5.0 ps of the base``).
 ``make handoff`` wrote the views of the partition and of ``base`` (``PASS
 handoff cpr_subcarrier: 7 files``, ``PASS handoff base: 10 files``); the
 ``south`` views were still being written when this was committed.
+
+Run C9
+------
+
+C9 is one ``make signoff`` from a fresh clone at c1f93a4, the commit that
+limits the partition views' input transition to 80 ps
+(``cpr_group_partition_inputs.rst``) and runs the ``south`` repair inside
+an incremental global route, with an empty ``build/`` and HOME and the same
+command lines and environment as C6 and C7, on a new machine (15 cores,
+48 GB):
+
+.. code-block:: none
+
+   make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release
+   make -j4 THREADS=8 handoff
+
+It started at 13:59:58. A CI run (``bash .ci/run`` in a clone of its own,
+at lower priority) ran beside it from 14:03 to 14:20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Step ended
+   * - 14:39
+     - partition routed, extracted and streamed
+   * - 14:50
+     - partition sign-off run
+   * - 16:34
+     - ``base`` top after three ECO checks (round 1: 49 new or resized
+       cells and 100 nets routed again from −32.0 ps setup and −4.6 ps
+       hold on the extracted parasitics; round 2: 5 cells and 9 nets from
+       −4.8 ps setup; round 3 clean)
+   * - 17:21
+     - ``base`` sign-off run
+   * - 17:38
+     - ``base`` flat timing, clocks and ``active`` checks
+
+Every stage of the ``base`` top up to the clock tree gave the figures of run
+T10 (2,782 hold buffers and −36.58 ps at the tree), and every sign-off
+figure of the ``base`` top equals T10's, so the ``record`` check passed on
+the rows renewed from T10.
+
+The sign-off command's own lines:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both are release runs (``release: true``, nothing left unrun, version
+1.6d). The ``base`` top: setup +5.938 ps at SS and hold +6.169 ps at FF in
+the func mode, shift setup +590.1 ps, register clock slew 24.5 ps at TT,
+port register skew 32.5 ps against 44.4 ps, static IR drop 2.24% on VDD
+and 1.92% on VSS at 141.6 mW, 0 DRC. The project checks of ``base``:
+
+.. code-block:: none
+
+   PASS vt share cpr_subcarrier: SLVT 24.3% of cells, limit 35%
+   PASS vt share cpr_group: SLVT 5.4% of cells, limit 35%
+   PASS scan shift cpr_subcarrier: 4 chains on build/cpr_subcarrier/final.odb
+   PASS scan shift cpr_group: 17 chains on build/cpr_group/final.odb
+   full load 81.300 mW (workload, 835 to 4926 ns), idle 2.500 mW, idle 3.1% of full load, limit 15%
+   u_subcarrier0/active: ... top's path 167.8 ps ... share 266.4 ps (margin 98.6 ps)
+   u_subcarrier1/active: ... top's path 103.9 ps ... share 266.4 ps (margin 162.5 ps)
+   u_subcarrier2/active: ... top's path 127.6 ps ... share 266.4 ps (margin 138.8 ps)
+   u_subcarrier3/active: ... top's path 161.2 ps ... share 266.4 ps (margin 105.2 ps)
+   PASS active
+   skew                 54.8 ps  limit  100.0  PASS   (SS; insertion 491.9 ps)
+   skew                 49.0 ps  limit  100.0  PASS   (FF; insertion 311.4 ps)
+   func  SS setup worst      5.9 ps  tns       0.0 ps      0 violating endpoints  PASS
+              5.9  core_rst$_DFF_P_/QN -> u_output_stage.sym_out_data[26]$_SDFF_PP0_/D
+             34.1  worst inside the partitions, at u_subcarrier0/seed_x[0]$_DFF_P_/D
+   func  FF hold  worst      6.2 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift SS setup worst    590.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift FF hold  worst      6.2 ps  tns       0.0 ps      0 violating endpoints  PASS
+   PASS timing
+   61 passed, 0 failed                                  (check-floorplan)
+
+The margins in brackets are the share less the top's path, as the check
+computes them; the dots stand for the start and end points. ``xcheck``
+passed. C7's flat miss on the core reset into ``u_subcarrier3`` (−29.3 ps)
+is gone: the worst flat path inside the partitions is now +34.1 ps, and
+the worst flat setup path of the whole design is the core reset into the
+output stage, +5.9 ps, the same figure as the top's own sign-off run.
+
+The clocks at SS, with the registers' mean arrival per level: top 452.6 ps,
+``u_subcarrier0`` to ``u_subcarrier3`` 450.1, 460.6, 468.2 and 481.2 ps, all
+registers 463.1 ps (10.5 ps after the top's). The partition banks lead
+their feeding registers by 79.6 ps at SS and 47.7 ps at FF (reported), the
+monitor SRAMs by 73.4 ps at FF (at least 60 ps).
+
+At 17:54, while the ``south`` pins round ran, a ``make
+runs/cpr_group_routed.png`` in a second clone whose ``build/`` pointed at
+C9's wrote the partition views (LEF, netlist, Liberty and SPEF of each
+corner, and the insertion file) into C9's ``build/`` again, because the
+second clone's scripts were newer by date than C9's views. They were
+written by the same scripts from the same partition database. Every
+content stamp of the ``base`` top, which hashes the LEF and the three
+Liberty views among its inputs, gave the same hash afterwards, so those four
+files are byte for byte the ones that C9 wrote at 14:40; the SPEF files now
+carry a later ``*DATE`` line, and the netlist, the rest of the SPEF and the
+insertion file were not compared. The ``south`` rounds, the ``south``
+sign-off run and the ``south`` checks read the rewritten files.

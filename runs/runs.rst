@@ -262,6 +262,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - not read
      - not read
      - this page
+   * - C9
+     - c1f93a4
+     - both levels, both revisions
+     - clean checkout, one ``make signoff``, release runs
+     - +5.94 (``base``)
+     - 0
+     - +6.17
+     - 0
+     - 0
+     - 2,307.7
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -314,3 +325,6 @@ C8 was the clean run at 9b266d2. Its partition sign-off run gave
 ``SIGNOFF PASS`` and its ``base`` sign-off groups read so far passed before
 a machine restart ended it in the ``south`` pins round; its build folder was
 lost with the machine, so no figure of it is kept here.
+C9 is the clean run at c1f93a4; its partition and ``base`` top gave
+``SIGNOFF PASS`` in release runs and every ``base`` project check passed
+(``make_signoff.rst``).

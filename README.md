@@ -20,81 +20,69 @@ four partitions in a row below it, shown as abstracts, and the output bus
 (yellow) dropping on M7 over `u_subcarrier3` to its pins on the south edge.
 The small green marks along the bottom of the spine above each partition,
 absent in C6, are the `active` registers with their clock delay buffers.
-The `base` revision of C7, with the output bus on the
-east edge, is in `runs/cpr_group_routed.png`, and the partition, the same
+The `base` revision, with the output bus on the
+east edge, is in `runs/cpr_group_routed.png`, drawn from run C9's database
+at c1f93a4, and the partition, the same
 in C4 to C7, in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
-Release 1.0 is commit b61cfbe, tagged `v1.0`. Run C6 checked it out into a
-fresh clone with an empty `build/` and ran one
+Release 1.0 is commit b61cfbe, tagged `v1.0`, and remains the signed-off
+state of both revisions. Run C6 checked it out into a fresh clone with an
+empty `build/` and ran one
 `make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release`, which built the
 partition, the `base` top and the `south` revision to GDS, ran the whole
 sign-off command on each as a release run and every project check of both
 revisions, and ended with exit 0 after 2 hours 53 minutes; `make handoff`
-then wrote the views of all three (`runs/make_signoff.rst`). The targets
-table below gives its figures.
+then wrote the views of all three (`runs/make_signoff.rst`).
 
 After the release, the top's share of the `active` path was closed in the
-flow (`runs/cpr_group_active.rst`). In release 1.0 one merged register
-drove all four partitions' `active` pins, and the top's path took up to
-322.3 ps of its 266.4 ps share. Synthesis now keeps one register for each
-partition, the floorplan holds each above its partition's pin, the tree
-clocks it from the partition's own clock branch, and `make check-active`
-in `make signoff` fails a path over the share. Two flow changes came with
-it: the flow counts `sym_in_*` hold from 5 ps after the mean clock arrival
-(sign-off from the mean), and the input gate's enable takes `sym_in_valid`
-through a buffer of its own beside the gate. The `south` revision's frozen
-exceptions now name the output bus's port buffers by a pattern
-(`obuf_sym_out_*`) that holds for any build of the `base` top.
+flow (`runs/cpr_group_active.rst`): synthesis keeps one `active` register
+for each partition, the floorplan holds each above its partition's pin, the
+tree clocks it from the partition's own clock branch, and `make
+check-active` fails a path over the share. Run C7, the clean run of that
+change at dd8e830, then missed flat setup by 29.3 ps at SS on the core
+reset into `u_subcarrier3`, a partition input that the top's flow timed
+only through the partition's view, at 334 ps of input transition.
 
-Run C7, one clean `make signoff` with release runs at dd8e830
-(`runs/make_signoff.rst`), gave `SIGNOFF PASS` on the partition (29
-passed) and on the `base` top (30 passed), both release runs, and
-`make check-active` passed with margins of 77.9 to 150.7 ps; skew through
-the hierarchy is 48.3 ps at SS (57.6 ps in C6). The `south` revision on it
-gave `SIGNOFF PASS` too (31 passed, release run). But `make
-check-flat-timing` failed on `base`: one path, from the registered core
-reset through the top's reset logic into `u_subcarrier3`'s `rst_n` and
-`input_valid`, misses setup at SS by 29.3 ps flat. The sign-off command
-times that pin through the partition's timing view and passes it. So
-release 1.1 is not declared, and release 1.0 remains the signed-off state.
+At 9b266d2 the partition views limit every data input's transition to
+80 ps, which the top's repair meets (0 of 816 partition inputs over 80 ps
+at SS, against 418 over 100 ps in C7), the flow asks 10 ps more than
+sign-off on both symbol budgets, and an enable buffer is taken out before
+the tree's gate move (`runs/cpr_group_partition_inputs.rst`). At c1f93a4
+the `south` rounds repair timing inside an incremental global route, since
+the router's callback stopped OpenROAD with a segmentation fault on the
+first resize of that round in the working tree's run T10.
 
-The block comes in two revisions of the top on the same partition: `base`,
-with the symbol output bus on the east edge and 40% symbol budgets, and
-`south`, an ECO on the routed `base` database that moves the output bus to
-the east half of the south edge and tightens both symbol budgets to 50%
-(`doc/integration.rst`, `runs/cpr_group_south.rst`).
+Run C9 is one clean `make signoff` with release runs at c1f93a4
+(`runs/make_signoff.rst`):
 
-| Level | Database | Release run, C6 at b61cfbe |
-|---|---|---|
-| `cpr_subcarrier` | run C6 | `SIGNOFF PASS`, 29 passed, release |
-| `cpr_group`, `base` | run C6 | `SIGNOFF PASS`, 30 passed, release |
-| `cpr_group`, `south` | run C6, ECO on C6's `base` | `SIGNOFF PASS`, 31 passed, release |
+| Level | Run C9 at c1f93a4 |
+|---|---|
+| `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run |
+| `cpr_group`, `base` | `SIGNOFF PASS`, 30 passed, release run; every project check passed, flat setup +5.9 ps at SS and hold +6.2 ps at FF |
+| `cpr_group`, `south` | in its ECO rounds when this was written |
 
 Open:
 
-* Flat setup at SS misses by 29.3 ps on the core reset into
-  `u_subcarrier3` in run C7 (dd8e830), the only failing check of its
-  `base` top. The top's reset logic drives the partition pin through a
-  `BUFx2` at 235 ps of slew, 653.3 ps after the partition registers' mean
-  clock arrival against the 577.2 ps that the partition's constraints leave
-  the top. The top's flow holds the `active` share but no other partition
-  input budget, and no limit on the transition at the partition pins; both
-  are the fix, then a new clean run. In release 1.0 (C6) the worst flat
-  path, into `u_subcarrier0`'s `input_valid`, passed by 6.4 ps.
-* The `south` revision of C7 gave `SIGNOFF PASS` (31 passed, release
-  run), with 4 cells added or moved (0.02%) and every register on its base
-  clock net and chain position. Its flat timing misses on the same reset
-  path (-28.8 ps) and on one symbol input bit at the 50% budget (-4.2 ps,
-  `sym_in_data[233]`), which flat timing measures from the mean clock
-  arrival of both levels' registers. Its other checks passed (idle power
-  2.9%, floorplan 62 of 62, and the clock revision within 5 ps of `base`,
-  run by hand because `make -k` skipped it after the failed flat checks).
-  `make signoff` ended with exit 2 after 3 hours 8 minutes.
+* The `south` revision of C9, and with it a release 1.1 from one clean
+  run. The `south` rows of `runs/signoff.csv` still hold C7's figures,
+  and the `base` top under the revision grew by 4.1% in standard-cell area
+  (2,216.6 to 2,307.7 um²), so the `south` release run's `record` check is
+  expected to fail on `cell_area_um2` until the rows are renewed from a
+  `south` database of this flow and a clean run repeats them.
+* The partitions' registers come later than the top's own: at SS the mean
+  over all registers is 10.5 ps after the top's (7.4 ps in C7). Flat timing
+  counts the symbol budgets from the mean over all registers and sign-off
+  from the top's, and the flow's 10 ps symbol margin was set from C7's
+  7.4 ps, so at the `south` revision's 50% budgets a flat symbol path has
+  about 0.5 ps less room than the flow's figure gives.
+* Flat hold at FF inside the top is +6.2 ps in C9, the thinnest margin.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`).
+* `make handoff` of C9 had not run when this was written; the hand-off
+  views in `doc/integration.rst` are release 1.0's.
 
 Closed in release 1.0 (run C6): specification, reference model, RTL (frozen, below), testbench (10
 runs, bit-exact against the model), coverage, mutants at both levels, the
@@ -103,36 +91,46 @@ with DRC and LVS passing, static IR drop, scan shift through all chains,
 flat timing across both levels in both modes, the clocks through the
 hierarchy, idle power, the SLVT share and the floorplan targets. Every stage
 of both levels and both revisions was run three times from clean checkouts
-(runs C4 with S1, C5 and C6) and gave byte-identical databases.
+(runs C4 with S1, C5 and C6) and gave byte-identical databases. Closed
+since: the `active` share (C7, C9) and C7's flat reset miss (T10, C9).
 
-Figures are from run C6 at commit b61cfbe. Timing is the
-sign-off command's, flat timing and clocks are `make check-flat-timing` and
-`make check-clocks` on both levels' routed netlists.
+The block comes in two revisions of the top on the same partition: `base`,
+with the symbol output bus on the east edge and 40% symbol budgets, and
+`south`, an ECO on the routed `base` database that moves the output bus to
+the east half of the south edge and tightens both symbol budgets to 50%
+(`doc/integration.rst`, `runs/cpr_group_south.rst`).
 
-| Target (requirements) | `base` | `south` | Run at b61cfbe |
-|---|---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +10.2 ps at sign-off, +6.4 ps flat | top +10.6 ps at sign-off, +6.6 ps flat | C6 |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.8 ps at sign-off, +6.8 ps flat | top +7.2 ps at sign-off, +7.2 ps flat | C6 |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +620.2 ps flat at SS, hold +6.8 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF | C6 |
-| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50%: `sym_in_*` +48.8 ps setup, +21.4 ps hold, `sym_out_*` +246.0 and +34.2 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps | C6 (`make cpr_group_south-report`) |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 57.6 and 490.3 ps at SS, 50.7 and 311.3 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF | C6 |
-| Register clock slew 60 ps at TT | 22.1 ps | 22.1 ps | C6 |
-| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 74.1 ps at FF (at least 60) | as in `base`: 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF | C6 |
-| Idle standard-cell power at most 15% of full load | 2.5% (2.03 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) | C6 |
-| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.7% | top's own cells 5.7% | C6 |
-| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position | C6 |
-| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS | C6 |
-| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` | C6 |
-| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed | C6 |
-| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.91% on VSS, at 141.1 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW | C6 |
-| DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass | C6 |
-| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`) | 16 | C6, bench `test=workload` in each sign-off run |
-| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 | C6, bench in each sign-off run |
-| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,916 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | the `base` netlist | C6 |
+The `base` column is run C9 at c1f93a4; the `south` column is run C6 at
+b61cfbe (release 1.0), an ECO on C6's own `base`, until C9's `south`
+lands. Timing is the sign-off command's, flat timing and clocks are `make
+check-flat-timing` and `make check-clocks` on both levels' routed netlists.
+
+| Target (requirements) | `base`, C9 at c1f93a4 | `south`, C6 at b61cfbe |
+|---|---|---|
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +5.9 ps at sign-off, +5.9 ps flat | top +10.6 ps at sign-off, +6.6 ps flat |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.2 ps at sign-off, +6.2 ps flat | top +7.2 ps at sign-off, +7.2 ps flat |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +590.1 ps flat at SS, hold +6.2 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF |
+| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50% with the flow's 10 ps margin (C9's `south` pins round): `sym_in_*` +6.6 ps setup, +16.6 ps hold, `sym_out_*` +223.5 and +43.6 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps (`make cpr_group_south-report`) |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 54.8 and 491.9 ps at SS, 49.0 and 311.4 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF |
+| Register clock slew 60 ps at TT | 24.5 ps | 22.1 ps |
+| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 73.4 ps at FF (at least 60) | partition banks 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF |
+| Idle standard-cell power at most 15% of full load | 3.1% (2.50 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) |
+| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.4% | top's own cells 5.7% |
+| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position |
+| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS |
+| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as C6's `base` |
+| Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed |
+| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.92% on VSS, at 141.6 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW |
+| DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass |
+| Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`, bench `test=workload` in each sign-off run) | 16 |
+| Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 |
+| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,972 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | 29,632 and 10,916 (the `base` netlist of C6) |
 
 Every figure rests on the SRAMs' typical-only views and is an estimate.
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures of
-the last whole sign-off run of each level and revision.
+the last whole sign-off run of each level and revision (`base` from T10,
+equal to C9's; `south` from C7).
+
 
 ## RTL freeze
 
@@ -198,5 +196,5 @@ coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks run beside the partition's
 flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
-0 failed in 825 s at commit dd8e830, run at lower priority beside run C7
-(516 s alone at 7f70423).
+0 failed in 988 s at commit 9d8fb58, run at lower priority beside run C9
+(825 s beside run C7 at dd8e830, 516 s alone at 7f70423).
