@@ -117,6 +117,22 @@ buffers at the tree: the inputs now arrive sharp, so paths into the
 partitions are faster and their hold arcs bind sooner. The route and ECO
 stages closed at a smaller setup margin than C7.
 
+South revision
+--------------
+
+The working tree's first ``south`` rounds on T10's top stopped OpenROAD
+with a segmentation fault in the final round, at the first resize of
+``repair_timing``: the stack named ``grt::GlobalRouter::addDirtyNet``,
+called from ``dbInst::swapMaster``. The global router's callback on the
+database was live while the round had no incremental global route open. A
+script that loads the pins round's database and runs the final round's
+repair alone stopped the same way. At c1f93a4 the round opens an
+incremental global route before ``repair_timing`` and closes it after, as
+the base's ECO stage does; the rerun in the working tree and run C9 both
+went through (pins round: 0 cells added, 514 nets routed again; final round
+from −3.6 ps setup with the flow's constraints at 50% and the 10 ps
+margin: 0 cells added, 4 resized, 3 moved, 8 nets routed again).
+
 Open
 ----
 

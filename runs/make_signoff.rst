@@ -578,3 +578,51 @@ files are byte for byte the ones that C9 wrote at 14:40; the SPEF files now
 carry a later ``*DATE`` line, and the netlist, the rest of the SPEF and the
 insertion file were not compared. The ``south`` rounds, the ``south``
 sign-off run and the ``south`` checks read the rewritten files.
+
+The ``south`` revision of C9 was built from 16:35 to 19:05: the pins round
+(0 cells added, 514 nets routed again, 0 DRC after five detailed-route
+iterations) and the repair round on its extracted parasitics (from −3.6 ps
+setup with the flow's constraints: 0 cells added, 4 resized, 3 moved, 8
+nets routed again), both through without a fault at c1f93a4. Its own
+sign-off run, started at 19:06, was stopped at about 19:15 by the kernel's
+out-of-memory killer (``make: *** [flow/handoff.mk:22: signoff-south]
+Killed``) while it ran beside the ``south`` project checks and a second
+sign-off run of the revision in another clone (``--only
+bench,size,placement,routing,power,slack,exceptions,constrained,corners,parasitics
+--record``, meant to renew the ``south`` rows of ``runs/signoff.csv``). That
+second run completed, on C9's ``south`` database:
+
+.. code-block:: none
+
+   SIGNOFF FAIL cpr_group_south (not signed off): 9 passed; failed: slack; not applicable: record; not run: ...
+   setup/func/SS: -0.008801 ns (at least 0), core_rst$_DFF_P_/QN to u_output_stage.sym_out_data[6]$_SDFF_PP0_/D; 1 of 5695 endpoints miss
+
+with hold +6.1 ps, 2,307.8 um² of standard cells, 143.3 mW and 432,320 um
+of wire. Its figures were not committed to ``runs/signoff.csv``, since the
+revision is not signed off. Flat timing of ``south`` misses on the same
+path:
+
+.. code-block:: none
+
+   func  SS setup worst     -8.8 ps  tns      -8.8 ps      1 violating endpoints  FAIL
+            -8.8  core_rst$_DFF_P_/QN -> u_output_stage.sym_out_data[6]$_SDFF_PP0_/D
+             2.4  sym_in_valid -> u_input_stage.active[0]$_DFF_P_/D
+   func  FF hold  worst      6.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift SS setup worst    590.2 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift FF hold  worst      6.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   FAIL timing: see build/flat_south/timing_*.log
+
+The repair round repairs on the pins round's parasitics with no setup
+margin, and no round follows it: once its 8 nets were routed again and the
+database extracted, the reset path into the output stage read −8.8 ps. The
+``base`` ECO stage instead repairs with 5 ps of setup margin and repeats
+until a round starts clean. The other ``south`` checks read so far:
+
+.. code-block:: none
+
+   skew                 57.3 ps  limit  100.0  PASS   (SS; insertion 494.2 ps)
+   skew                 51.1 ps  limit  100.0  PASS   (FF; insertion 313.2 ps)
+   PASS scan shift cpr_group: 17 chains on build/cpr_group_south/final.odb
+   PASS changes: 3 cells added or moved, 0.02% of 17619 (at most 3.0%)
+   PASS registers: 2374 on their base clock nets and chain positions, 0 of them moved
+   PASS active

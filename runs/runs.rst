@@ -326,5 +326,6 @@ C8 was the clean run at 9b266d2. Its partition sign-off run gave
 a machine restart ended it in the ``south`` pins round; its build folder was
 lost with the machine, so no figure of it is kept here.
 C9 is the clean run at c1f93a4; its partition and ``base`` top gave
-``SIGNOFF PASS`` in release runs and every ``base`` project check passed
-(``make_signoff.rst``).
+``SIGNOFF PASS`` in release runs and every ``base`` project check passed,
+and its ``south`` revision misses setup at SS by 8.8 ps after its repair
+round (``make_signoff.rst``).

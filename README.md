@@ -61,16 +61,24 @@ Run C9 is one clean `make signoff` with release runs at c1f93a4
 |---|---|
 | `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run |
 | `cpr_group`, `base` | `SIGNOFF PASS`, 30 passed, release run; every project check passed, flat setup +5.9 ps at SS and hold +6.2 ps at FF |
-| `cpr_group`, `south` | in its ECO rounds when this was written |
+| `cpr_group`, `south` | not signed off: its sign-off run was stopped by the out-of-memory killer, and a second run of ten groups on the same database gave `SIGNOFF FAIL` on setup, −8.8 ps at SS from the core reset into `u_output_stage.sym_out_data[6]`, which flat timing gives too |
 
 Open:
 
-* The `south` revision of C9, and with it a release 1.1 from one clean
-  run. The `south` rows of `runs/signoff.csv` still hold C7's figures,
-  and the `base` top under the revision grew by 4.1% in standard-cell area
-  (2,216.6 to 2,307.7 um²), so the `south` release run's `record` check is
-  expected to fail on `cell_area_um2` until the rows are renewed from a
-  `south` database of this flow and a clean run repeats them.
+* The `south` revision of C9 misses setup by 8.8 ps at SS, in its
+  sign-off measure and flat. Its repair round repairs on the pins round's
+  parasitics with no setup margin and no round follows it; once its 8 nets
+  were routed again and extracted, the reset path into the output stage
+  read −8.8 ps. The fix is closing rounds on the extracted parasitics until
+  one starts clean, as the `base` ECO stage has, then a clean run. Its
+  other checks read so far pass (clocks 57.3 ps skew at SS, scan, 3 cells
+  added or moved, registers on their base leaves and chain positions,
+  `active`).
+* No release 1.1: a clean run with every check passing at one commit is
+  still to come. The `south` rows of `runs/signoff.csv` hold C7's figures;
+  the `base` top under the revision grew by 4.1% in standard-cell area
+  (2,216.6 to 2,307.7 um²), so the `south` rows need renewing from a
+  signed-off `south` database of this flow before a release run.
 * The partitions' registers come later than the top's own: at SS the mean
   over all registers is 10.5 ps after the top's (7.4 ps in C7). Flat timing
   counts the symbol budgets from the mean over all registers and sign-off
