@@ -626,3 +626,13 @@ until a round starts clean. The other ``south`` checks read so far:
    PASS changes: 3 cells added or moved, 0.02% of 17619 (at most 3.0%)
    PASS registers: 2374 on their base clock nets and chain positions, 0 of them moved
    PASS active
+   PASS vt share cpr_group: SLVT 5.4% of cells, limit 35%
+   full load 84.300 mW (workload, 835 to 4926 ns), idle 2.500 mW, idle 3.0% of full load, limit 15%
+   62 passed, 0 failed                                  (check-floorplan-south)
+
+``make signoff`` ended at 19:45, after 5 hours 46 minutes, with ``make:
+Target 'signoff' not remade because of errors`` (the stopped ``south``
+sign-off run and the failed ``south`` flat timing); with ``make -k`` it did
+not start ``check-clock-revision``, whose prerequisites had failed. The
+``make handoff`` that was to follow was not run, to leave the machine's
+memory to the next ``south`` round, so C9 wrote no hand-off views.
