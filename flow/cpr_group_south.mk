@@ -26,11 +26,25 @@ $(SOUTH_DIR)/stamps/pins_spef: $(SOUTH_DIR)/pins.odb FORCE
 $(SOUTH_DIR)/pins.spef: $(SOUTH_DIR)/stamps/pins_spef
 	$(call south_stage,extract,STAGE=pins,pins_extract)
 
-$(SOUTH_DIR)/stamps/final: $(SOUTH_DIR)/pins.spef FORCE
+$(SOUTH_DIR)/stamps/repair: $(SOUTH_DIR)/pins.spef FORCE
 	@$(GROUP_STAMP) $@ "" $(SOUTH_DIR)/pins.odb $(SOUTH_DIR)/pins.spef eco/repair.tcl $(SOUTH_COMMON)
 
+$(SOUTH_DIR)/repair.odb: $(SOUTH_DIR)/stamps/repair
+	$(call south_stage,repair,FROM=pins ROUND=repair,repair)
+
+$(SOUTH_DIR)/stamps/repair_spef: $(SOUTH_DIR)/repair.odb FORCE
+	@$(GROUP_STAMP) $@ "" $(SOUTH_DIR)/repair.odb eco/extract.tcl eco/settings.tcl
+
+$(SOUTH_DIR)/repair.spef: $(SOUTH_DIR)/stamps/repair_spef
+	$(call south_stage,extract,STAGE=repair,repair_extract)
+
+# closing rounds on the repair round's extracted parasitics, until one
+# starts clean; they write the revision's final database, DEF and netlist
+$(SOUTH_DIR)/stamps/final: $(SOUTH_DIR)/repair.spef FORCE
+	@$(GROUP_STAMP) $@ "" $(SOUTH_DIR)/repair.odb $(SOUTH_DIR)/repair.spef eco/close.tcl eco/extract.tcl $(SOUTH_COMMON)
+
 $(SOUTH_DIR)/final.odb: $(SOUTH_DIR)/stamps/final
-	$(call south_stage,repair,FROM=pins ROUND=final,final)
+	$(call south_stage,close,,final)
 
 $(SOUTH_DIR)/final.def $(SOUTH_DIR)/final.v: $(SOUTH_DIR)/final.odb ;
 
