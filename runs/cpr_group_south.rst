@@ -7,7 +7,10 @@ bus to the east half of the south edge and closes both symbol budgets at 50%
 of the period. The RTL, the base scripts and the base database stay as they
 are. ``eco/south.tcl`` and ``eco/repair.tcl`` each run one round and write a
 database of their own under ``build/cpr_group_south``, with its log, its
-extraction and its timing report.
+extraction and its timing report, and ``eco/close.tcl`` runs closing rounds
+on the repair round's extraction until one starts clean and writes the
+revision's ``final.odb`` (from commit 1d67b81 on; S1, C5 to C7 and C9 had
+no closing rounds, and their repair round wrote ``final.odb``).
 
 Run S1 ran the rounds at commit dd46e7a on the base top of run C4, in C4's
 clone (``make cpr_group_south-route``). Run C5 built the same base again
@@ -69,6 +72,41 @@ removal, and routes only the changed nets.
 Legalization moved the 13 wider buffers by up to 1.7 um. Detailed routing
 took 32 minutes for the pins round and 25 for the repair round on 6 threads,
 because the router's first passes run over the whole top.
+
+Closing rounds
+--------------
+
+From commit 1d67b81 on, the round that ``eco/repair.tcl`` runs
+is named ``repair`` and is followed by closing rounds (``eco/close.tcl``),
+which write the revision's ``final.odb``. Each closing round reads the
+extracted parasitics of the round before it, repairs with the base ECO
+stage's margins (5 ps setup, 6 ps hold; slew and capacitance at 10% as in
+the repair round), routes only the changed nets, is extracted in a session
+of its own, and is followed by another until one starts clean (at most
+three). In run C9 the repair round had repaired on the pins round's
+parasitics with no setup margin and nothing followed it, so the revision
+came out at −8.8 ps of setup at SS on the core reset into
+``u_output_stage.sym_out_data[6]``, in its sign-off run and flat
+(``make_signoff.rst``).
+
+Run S3 ran the closing rounds stage by stage in the working tree on copies
+of C9's databases: C9's ``south`` ``final.odb`` and ``final.spef`` are the
+``repair`` round of this flow (``eco/repair.tcl`` and every input of its
+content stamp are unchanged, and the stamp gave C9's hash), renamed to
+``repair.odb`` and ``repair.spef``. With the flow's constraints at 50% and
+the 10 ps symbol margin:
+
+.. code-block:: none
+
+   before close 1:   worst slack max -8.80   min 6.12   sym_in max 6.8 ps   sym_out max 114.6 ps
+   round close1: 0 cells added, 2 resized, 1 moved, 4 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   before close 2:   worst slack max  5.57   min 6.12   sym_in max 6.7 ps   sym_out max 116.1 ps
+   closing rounds: 1
+
+The round's detailed routing took 58 minutes on 6 threads, most of it in
+the router's first passes over the whole top and in five passes over the
+last 6 violations.
 
 Timing at 50%
 -------------
@@ -244,3 +282,33 @@ Notes
 * The rounds route only the changed nets, but detailed routing still runs
   its first passes over the whole top, so each round takes 25 to 32 minutes
   on 6 threads and peaks at 17 GB.
+
+Run S3
+------
+
+The project checks of S3's ``south`` database, in the working tree at
+1d67b81, with the ``base`` checks of C9 for the clock comparison:
+
+.. code-block:: none
+
+   func  SS setup worst      2.4 ps  tns       0.0 ps      0 violating endpoints  PASS
+              2.4  sym_in_valid -> u_input_stage.active[0]$_DFF_P_/D
+              5.6  core_rst$_DFF_P_/QN -> u_output_stage.sym_out_data[6]$_SDFF_PP0_/D
+   func  FF hold  worst      6.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift SS setup worst    590.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   shift FF hold  worst      6.1 ps  tns       0.0 ps      0 violating endpoints  PASS
+   PASS timing
+   skew                 57.4 ps  limit  100.0  PASS   (SS; insertion 494.2 ps)
+   skew                 51.2 ps  limit  100.0  PASS   (FF; insertion 313.2 ps)
+   PASS changes: 4 cells added or moved, 0.02% of 17619 (at most 3.0%)
+   PASS registers: 2374 on their base clock nets and chain positions, 0 of them moved
+   PASS active
+   PASS scan shift cpr_group: 17 chains on build/cpr_group_south/final.odb
+   PASS vt share cpr_group: SLVT 5.4% of cells, limit 35%
+   PASS clock revision: every figure within 5.0 ps of the base
+   62 passed, 0 failed                                  (check-floorplan-south)
+
+The thinnest flat path is now a symbol input at the 50% budget, +2.4 ps:
+flat timing counts the budget from the mean clock arrival over all
+registers of both levels (463.8 ps at SS), 10.5 ps after the top's own
+(453.3 ps), which the flow's 10 ps symbol margin covers only in part.

@@ -273,6 +273,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,307.7
      - ``make_signoff.rst``
+   * - S3
+     - 1d67b81
+     - ``south`` on C9
+     - closing round on C9's repair round, stage by stage
+     - +5.57 (flow constraints, 50%)
+     - 0
+     - +6.12
+     - 0
+     - 0
+     - not read
+     - ``cpr_group_south.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -329,3 +340,6 @@ C9 is the clean run at c1f93a4; its partition and ``base`` top gave
 ``SIGNOFF PASS`` in release runs and every ``base`` project check passed,
 and its ``south`` revision misses setup at SS by 8.8 ps after its repair
 round (``make_signoff.rst``).
+S3 is the closing round of 1d67b81 run in the working tree on copies of
+C9's databases, C9's ``south`` database standing as the repair round
+(``cpr_group_south.rst``).
