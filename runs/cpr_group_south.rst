@@ -312,3 +312,25 @@ The thinnest flat path is now a symbol input at the 50% budget, +2.4 ps:
 flat timing counts the budget from the mean clock arrival over all
 registers of both levels (463.8 ps at SS), 10.5 ps after the top's own
 (453.3 ps), which the flow's 10 ps symbol margin covers only in part.
+
+S3's own sign-off run (``signoff run signoff/cpr_group_south.toml
+--record``, in the working tree, 20:44 to 21:23):
+
+.. code-block:: none
+
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  levels       0 of 1 items passed
+           fail cpr_subcarrier: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL cpr_group_south (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +5.571 ps at SS and hold +6.117 ps at FF, register clock slew 24.6 ps
+at TT. The working tree held copies of C9's partition, ``base`` and
+``south`` databases but not C9's partition sign-off report
+(``build/signoff/cpr_subcarrier``), which ``levels`` reads, and the run's
+``power`` figure (20.05 mW, against 143.3 mW for C9's ``south``) and IR
+drop (1.40%) left the partitions' power out for the same reason. The
+figures that ``--record`` wrote were therefore not committed, and
+``runs/signoff.csv`` keeps C7's ``south`` rows. S3 is not signed off.

@@ -80,8 +80,12 @@ Open:
   flow's constraints, and every `south` project check passed (flat setup
   +2.4 ps at SS on `sym_in_valid`, hold +6.1 ps at FF, skew 57.4 ps, 4
   cells added or moved, clocks within 5 ps of `base`, floorplan 62 of 62;
-  `runs/cpr_group_south.rst`). Its sign-off run was still running when this
-  was written.
+  `runs/cpr_group_south.rst`). Its sign-off run passed slack (+5.6 ps
+  setup at SS, +6.1 ps hold at FF), `frozen`, DRC and LVS, and gave
+  `SIGNOFF FAIL` only on `levels`, because the working tree lacked the
+  partition's own sign-off report, which also left the partitions out of
+  its power figure; so S3 is not signed off, its figures were not
+  recorded, and the closing rounds still need a clean run.
 * No release 1.1: a clean run with every check passing at one commit is
   still to come. The `south` rows of `runs/signoff.csv` hold C7's figures;
   the `base` top under the revision grew by 4.1% in standard-cell area
