@@ -334,3 +334,10 @@ at TT. The working tree held copies of C9's partition, ``base`` and
 drop (1.40%) left the partitions' power out for the same reason. The
 figures that ``--record`` wrote were therefore not committed, and
 ``runs/signoff.csv`` keeps C7's ``south`` rows. S3 is not signed off.
+
+With C9's partition report copied into the working tree, ``signoff run
+signoff/cpr_group_south.toml --only levels,power`` on the same database
+gave ``PASS levels`` and ``PASS power`` at 143.33 mW (each
+``cpr_subcarrier`` counted with the 30.82 mW of its own run), ``SIGNOFF
+PARTIAL``. The IR drop was not run again at that power; C9's ``base``
+gave 2.24% at 141.6 mW.

@@ -84,8 +84,10 @@ Open:
   setup at SS, +6.1 ps hold at FF), `frozen`, DRC and LVS, and gave
   `SIGNOFF FAIL` only on `levels`, because the working tree lacked the
   partition's own sign-off report, which also left the partitions out of
-  its power figure; so S3 is not signed off, its figures were not
-  recorded, and the closing rounds still need a clean run.
+  its power figure; with the report copied in, `levels` and
+  `power` (143.3 mW) passed in a partial run. S3 is not signed off, its
+  figures were not recorded, and the closing rounds still need a whole
+  sign-off run, and then one clean `make signoff` for a release 1.1.
 * No release 1.1: a clean run with every check passing at one commit is
   still to come. The `south` rows of `runs/signoff.csv` hold C7's figures;
   the `base` top under the revision grew by 4.1% in standard-cell area
