@@ -287,7 +287,8 @@ Run S3
 ------
 
 The project checks of S3's ``south`` database, in the working tree at
-1d67b81, with the ``base`` checks of C9 for the clock comparison:
+1d67b81, with the ``base`` checks of C9 for the clock comparison (the idle
+power check was still running when this was written, and is not read):
 
 .. code-block:: none
 

@@ -77,7 +77,7 @@ Open:
 * Commit 1d67b81 adds closing rounds to the `south` revision. Run S3 ran
   them in the working tree on copies of C9's databases: one round (2
   cells resized, 1 moved, 4 nets) took setup from −8.8 to +5.6 ps with the
-  flow's constraints, and every `south` project check passed (flat setup
+  flow's constraints, and every `south` project check that finished passed (idle power was still running when this was written; flat setup
   +2.4 ps at SS on `sym_in_valid`, hold +6.1 ps at FF, skew 57.4 ps, 4
   cells added or moved, clocks within 5 ps of `base`, floorplan 62 of 62;
   `runs/cpr_group_south.rst`). Its sign-off run passed slack (+5.6 ps
