@@ -47,9 +47,3 @@ global_route -end_incremental -congestion_report_file $build_dir/${round}_repair
 
 route_round $round $before
 save_stage $round
-
-# written ahead of extraction, which drops the router's patches
-if {$round eq "final"} {
-  write_def $build_dir/final.def
-  write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
-}

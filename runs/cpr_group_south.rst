@@ -342,3 +342,10 @@ gave ``PASS levels`` and ``PASS power`` at 143.33 mW (each
 ``cpr_subcarrier`` counted with the 30.82 mW of its own run), ``SIGNOFF
 PARTIAL``. The IR drop was not run again at that power; C9's ``base``
 gave 2.24% at 141.6 mW.
+
+After S3, the block of ``eco/repair.tcl`` that wrote ``final.def`` and
+``final.v`` when the round was named ``final`` was removed, since from
+1d67b81 on the round is named ``repair`` and ``eco/close.tcl`` writes them.
+The change is in the repair round's content stamp, so the next ``make``
+runs the repair and closing rounds again; that rerun had not been made when
+this was written.
