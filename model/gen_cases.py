@@ -32,6 +32,8 @@ REGISTERS = 7
 RELOAD = 8
 READ_DEFAULTS = 9
 CONFIG_LIVE = 10
+RING_RESET_WRITE = 11
+RESET_WRITE_SPACING = 1500
 
 
 def coef_width_from_package():
@@ -384,6 +386,23 @@ def scenario_ring(width):
     sc.blocks(16)
     sc.idle(300)
     sc.action(FETCH, src=2, addr=1)
+    sc.idle(300)
+
+    # writes whose last word meets a ring reset: at the second ring edge after
+    # ring_rst_n falls the CONFIG_LOAD and FETCH_ADDR writes are dropped and the
+    # core keeps its configuration; at the first edge the load is taken
+    held = m.Config(0x2222, 0x1111, 7)
+    sc.action(RING_RESET_WRITE, src=0, addr=1, word=config_word(held))
+    sc.idle(RESET_WRITE_SPACING)
+    sc.action(RING_RESET_WRITE, src=1, addr=1)
+    sc.idle(RESET_WRITE_SPACING)
+    sc.blocks(2)
+    sc.idle(300)
+    sc.action(RING_RESET_WRITE, src=0, addr=0, word=config_word(held))
+    sc.config = held
+    sc.config_events.append((sc.now, sc.now + RESET_WRITE_SPACING - 100, held))
+    sc.idle(RESET_WRITE_SPACING)
+    sc.blocks(2)
     sc.idle(300)
     sc.checks.append(("estimates", None))
     return sc

@@ -57,7 +57,11 @@ module cpr_ring_node
     end
   end
 
-  assign accepted = armed & ring_in_valid;
+  // no word is taken while the registered reset is active, so that a write
+  // whose last word meets the second ring edge after the reset falls moves
+  // no register, and the toggles change only from a write outside the reset
+  // or from the flag.
+  assign accepted = armed & ring_in_valid & !rst;
 
   always_ff @(posedge clk) begin
     if (rst || !accepted || word_index == 2'd2) begin
@@ -194,6 +198,11 @@ module cpr_ring_node
       fetch_request <= !fetch_request;
     end
   end
+
+  // neither toggle changes on the edge where the flag rises
+  assert property (@(posedge clk)
+                   !$past(rst && !ring_reset_flag) || $stable({config_toggle, fetch_request}))
+    else $error("ring node: a toggle changed on the edge where the ring reset flag rose");
 
   // fetch completion
   cpr_handshake u_acknowledge (

@@ -30,6 +30,7 @@ module cpr_group_tb;
   localparam int ACT_RELOAD = 8;
   localparam int ACT_READ_DEFAULTS = 9;
   localparam int ACT_CONFIG_LIVE = 10;
+  localparam int ACT_RING_RESET_WRITE = 11;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -513,6 +514,50 @@ module cpr_group_tb;
     ring_resets++;
   endtask
 
+  // a write whose last word is sampled at the first (late = 0) or the second
+  // (late = 1) ring edge after ring_rst_n falls; ring_rst_n falls 4.5 ns after
+  // the edge before those two and stays low over three edges
+  task automatic ring_reset_write(input logic [7:0] address, input logic [31:0] value, input bit late);
+    while (ring_tx_queue.size() != 0) @(posedge ring_clk);
+    @(posedge ring_clk);
+    #1.5;
+    ring_manual = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = header_of(1'b1, 0, address);
+    @(posedge ring_clk);
+    #1.5;
+    ring_in_data = value[31:16];
+    if (!late) begin
+      @(posedge ring_clk);
+      #1.5;
+      ring_in_data = value[15:0];
+    end
+    #3.0;
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    #1.5;
+    if (late) begin
+      ring_in_data = value[15:0];
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
+    @(posedge ring_clk);
+    #1.5;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    @(posedge ring_clk);
+    #3.0;
+    ring_rst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    #1.5;
+    ring_manual = 1'b0;
+    ring_out_queue.delete();
+    ring_out_cycle.delete();
+    ring_tx_sampled.delete();
+    ring_resets++;
+  endtask
+
   task automatic first_header_after_reset();
     logic [31:0] value;
     // called with edge 4 sampling valid low, so this header is sampled at edge 5
@@ -799,6 +844,24 @@ module cpr_group_tb;
           if (word !== last_fetched)
             fail($sformatf("fetch during core reset changed the word from %h to %h", last_fetched, word));
           $display("CHECK fetch during core reset at cycle %0d answered at once with the held word", request_cycle);
+        end
+        ACT_RING_RESET_WRITE: begin
+          bit late;
+          string register_name;
+          string verdict;
+          late = actions[k][160];
+          register_name = actions[k][168] ? "FETCH_ADDR" : "CONFIG_LOAD";
+          verdict = late ? "dropped" : "taken";
+          if (actions[k][168]) begin
+            ring_reset_write(ADDR_FETCH_ADDR, {22'h0, 2'd2, 8'd1}, late);
+          end else begin
+            ring_write(ADDR_PILOT_SEED, {1'b0, expected[30:16], 1'b0, expected[14:0]});
+            ring_write(ADDR_FREQ_GAIN, {28'h0, expected[35:32]});
+            ring_reset_write(ADDR_CONFIG_LOAD, 32'h1, late);
+          end
+          check_defaults("after a write that met a ring reset");
+          $display("CHECK %s write with its last word at ring edge %0d after ring_rst_n fell, at cycle %0d: %s",
+                   register_name, late ? 2 : 1, at, verdict);
         end
         ACT_COLLIDE: collide(actions[k]);
         default: fail($sformatf("unknown action %0d", kind));
