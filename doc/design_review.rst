@@ -59,8 +59,9 @@ First review
      - serious
      - Every gate enable includes the registered reset, held one cycle past
        the reset pipeline.
-     - ``scripts/xcheck.sh`` (four-state Icarus); gate simulation from random
-       and all-ones starts
+     - ``make xcheck``, a four-state RTL simulation (Icarus) of the idle
+       group after both resets, which fails if an output valid, pilot flag
+       or data bus is unknown in any of 400 core cycles
    * - DR-07
      - A ring reset alone clears the load toggle, and the core loads default
        seeds.

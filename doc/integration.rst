@@ -248,7 +248,10 @@ Clocks
    * - ``core_clk``
      - 888 ps (10 ns in scan shift)
      - the subcarrier symbol rate divided by four
-     - must run while either reset is asserted
+     - must run while either reset is asserted or the ring reset flag is set
+       (specification, section Resets). It may stop at other times. Pending
+       configuration loads and fetches then complete when it runs again, and
+       traffic resumes.
    * - ``ring_clk``
      - 10 ns
      - asynchronous to ``core_clk``

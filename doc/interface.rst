@@ -240,9 +240,10 @@ clear and HOP nonzero leaves with HOP decremented. A header with DONE clear
 and HOP zero is answered: it leaves with DONE set, a read replaces the two
 data words with the register value, and a write updates the register once its
 third word has arrived. A header with DONE set passes unchanged. A node
-re-frames whenever ``ring_in_valid`` is low, so a packet cut short is dropped
-and a cut write changes nothing. After its own reset a node forwards and
-answers nothing until it has sampled ``ring_in_valid`` low.
+re-frames whenever ``ring_in_valid`` is low. The words of a packet cut short
+are forwarded as they arrive, and a cut write changes nothing. After its own
+reset a node forwards and answers nothing until it has sampled
+``ring_in_valid`` low.
 
 Registers
 ---------
@@ -294,8 +295,12 @@ zero.
      - R
      - 0 READY, 1 CORE_RESET
      - READY 1
-     - READY is 0 from a started fetch until its word is copied.
-       CORE_RESET is the synchronized core reset.
+     - READY is 0 from a started fetch until its word is copied. At the
+       rated clocks, while ``core_clk`` runs, READY reads 0 at the third
+       ring edge after the edge that samples the FETCH_ADDR write's third
+       word, and 1 from the fourth (a read takes the value at the edge that
+       samples its second word). CORE_RESET is the core's registered reset,
+       synchronized to ``ring_clk``.
    * - 0x06
      - FETCH_DATA_HI
      - R
@@ -329,7 +334,9 @@ zero.
        assignments [31:16], zero [15:2], active [1], assigned [0]}
    * - 2
      - 1
-     - last fit: {θ' [63:48], τ' [47:28], ν' [27:8], zero [7:0]}
+     - last fit: {θ' [63:48], τ' [47:28], ν' [27:8], zero [7:0]},
+       undefined until the first fit after power-up and kept through a core
+       reset
    * - 2
      - 2 to 255
      - zero
@@ -337,9 +344,10 @@ zero.
      - any
      - zero
 
-The monitor writes both SRAMs once for each fitted block, at the fitted block
-count modulo 256 from a core reset on. SRAM contents after power-up are
-undefined until written, and a core reset does not clear them.
+The monitor writes both SRAMs once for each fitted block, at the number of
+blocks fitted before it since the last core reset, modulo 256, so the first
+block after a core reset is written at address 0. SRAM contents after
+power-up are undefined until written, and a core reset does not clear them.
 
 Requests that meet
 ------------------
@@ -365,7 +373,8 @@ Requests that meet
      - the fetch completes at once with the held word unchanged
    * - Ring reset during a pending fetch
      - the ring returns to its defaults with READY 1 and the fetch is
-       abandoned, so its word never reaches FETCH_DATA
+       abandoned, but the core may already have read the source into its
+       held word, which a later fetch during a core reset returns
    * - Ring reset alone during traffic
      - the core keeps its configuration and traffic
    * - Any ring word during a ring reset

@@ -97,11 +97,11 @@ accepted. Only accepted beats enter the partitions, and only they leave with
      - early marker: counted, ends the assignment and starts a new one with
        this beat at pos 0
 
-A core reset also ends the assignment. The marker error count (16 bits,
-saturating) counts missing and early markers, and the assignment count (16
-bits) wraps. The first block of an assignment
-is tagged first. A block that follows another block of the same assignment is
-never first.
+A core reset also ends the assignment, and it clears the fitted block, marker
+error and assignment counts. The marker error count (16 bits) counts missing
+and early markers and saturates. The fitted block count and the assignment
+count (16 bits each) wrap. The first block of an assignment is tagged first.
+A block that follows another block of the same assignment is never first.
 
 A beat is accepted only in the first cycle after a block boundary, or
 inside a block, so a partition derives the first tag locally: a marker is the
@@ -198,11 +198,12 @@ With d(a, b) the 16-bit signed difference of a − b:
 3. S0 = Σ u[s][p] and S1 = Σ f_s·u[s][p], over all eight.
 4. θ = c + ((S0 + 4) >>> 3), modulo 2^16.
 5. τ_fine = (3277·S1 + 4096) >>> 13, modulo 2^20. This is S1/40 in units of
-   2^−20 turn, since Σ f_s² over the eight phases is 40.
+   2^−20 turn to within 6.1·10^−5 of its value, since Σ f_s² over the eight
+   phases is 40.
 6. The broadcast τ is (τ_fine + 8) >>> 4, modulo 2^16.
 
-Because the four f_s sum to zero, θ and τ are the exact least-squares solution
-with equal weights.
+Because the four f_s sum to zero, θ and τ are the least-squares solution with
+equal weights.
 
 Frequency tracker
 -----------------
@@ -226,12 +227,16 @@ change of θ', with gain 2^−g, g being the 4-bit ring field FREQ_GAIN. For a
 first block ν' = 0. For each later block, with Δ = 16·d(θ', θ'_prev) (20
 bits) and r = 2^(g−1) for g ≥ 1 or 0 for g = 0,
 ν' = ν + ((Δ − ν + r) >>> g). The sum Δ − ν + r is formed at 21 bits before
-the shift, and ν' is taken modulo 2^20. The rounding term keeps the loop from
-settling short of a positive Δ. The loop restarts at every first block,
-because a new assignment can come from another leaf transceiver.
+the shift, and ν' is taken modulo 2^20. The rounding term rounds the update to
+nearest, so ν settles within 2^(g−1) of a constant Δ. The loop restarts at
+every first block, because a new assignment can come from another leaf
+transceiver.
 
 The feedback bus carries ``fb_data`` = {τ', ν'} with ``fb_valid`` high for one
 cycle for each fitted block, and is zero while ``fb_valid`` is low.
+``fb_valid`` is launched 30 cycles after the edge that samples the beat at
+pos 120 of the block, four cycles after the fit and broadcast register
+(Latency).
 
 Estimate broadcast
 ------------------
@@ -387,7 +392,10 @@ rises (the pin rising at least 100 ps before it):
 A core reset alone flushes the datapath and ends the assignment. Beats sampled
 while it lasts are dropped. The output carries valid low and zero data from the
 second rising edge after ``core_rst_n`` falls, which is the first edge of the
-registered reset, until accepted beats leave L cycles after it ends. The
+registered reset, until accepted beats leave L cycles after it ends. The first
+edge after ``core_rst_n`` falls still launches the beat due there. A fit in
+flight when the reset begins may still update the last fit word that a fetch
+returns, but its ``fb_valid`` and its monitor capture are dropped. The
 configuration copy in the core is kept. A fetch requested while the core is in
 reset is acknowledged at once with unchanged data, and FETCH_STATUS reports
 the core reset.
@@ -418,17 +426,23 @@ Configuration and fetches
 The configuration (pilot seeds and loop gain) is written into held registers
 in the ring domain and copied into the core when a write to CONFIG_LOAD
 toggles the load bit. The core samples the toggle through a synchronizer and
-copies the held registers within 4 core cycles. A packet takes 3 ring cycles,
-so no later write can change a held register while it is copied. New seeds
-take effect at the next marker, and a new gain at the next fitted block. For a
-marker or a fitted block within 4 core cycles of the toggle the order is free,
-so it may use either the old or the new value.
+copies the held registers as they are at that time, within 4 core cycles. A
+packet takes 3 ring cycles, so while ``core_clk`` runs no later write can
+change a held register during the copy. New seeds take effect at the next
+marker, and a new gain at the next fitted block. For a marker or a fitted
+block within 4 core cycles of the toggle the order is free, so it may use
+either the old or the new value.
 
 A fetch reads 64 bits of core state. A write to FETCH_ADDR toggles a request,
 which the core samples through a synchronizer. The core reads the source,
 holds the word and toggles an acknowledge, which the ring samples through a
 synchronizer before it copies the word into FETCH_DATA_HI and FETCH_DATA_LO
 and sets READY. A write to FETCH_ADDR while READY is 0 is ignored.
+
+``core_clk`` may stop outside the resets and the ring reset flag. Pending
+loads and fetches then complete when it runs again, and traffic resumes. A
+held register that is written while ``core_clk`` is stopped can therefore be
+taken by a pending load.
 
 FETCH_STATUS.CORE_RESET follows the core reset 2 to 3 ring cycles late. A
 fetch started in that window after a core reset begins or ends may return
