@@ -85,7 +85,7 @@ First review
    * - DR-10
      - A ring reset inside a packet leaves downstream nodes out of frame.
      - serious
-     - Nodes re-frame on valid low, drop cut packets, and wait for valid low
+     - Nodes re-frame on valid low, let a cut write change nothing, and wait for valid low
        after reset.
      - ``test=ring``
    * - DR-11

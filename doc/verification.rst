@@ -12,7 +12,12 @@ command rejects a bench that refers to signals inside the design, and it
 simulates the mutants on a flattened netlist in which such signals do not
 exist. Agreements inside the design, such as the equal first tags of
 the four partitions, are therefore checked only through what they do at the
-ports.
+ports. The one exception is an assertion in ``cpr_ring_node``, which fails a
+run when either toggle changes on a ring edge where the node's registered
+reset is active and the ring reset flag is not yet set. A simulation without
+delays brings the flag and a toggle across on the same core edge, so the
+race between the two crossings never shows at the ports, and the assertion
+checks its cause instead.
 
 Bench runs
 ----------
@@ -41,7 +46,10 @@ Bench runs
        during the reset
    * - ``ring``
      - ring reset alone mid-traffic, a one-cycle ring reset, a ring reset
-       inside a packet, register accesses and framing
+       inside a packet, register accesses and framing, CONFIG_LOAD and
+       FETCH_ADDR writes whose third word is sampled at the second ring edge
+       after ``ring_rst_n`` falls (dropped, the configuration is kept) and a
+       CONFIG_LOAD whose third word is sampled at the first (taken)
    * - ``monitor``
      - fetches of both SRAMs after the pipeline drained, capture and fetch
        on one address
@@ -198,8 +206,11 @@ Known weaknesses
   first valid output beat. In a case whose first assignment is cut by a core
   reset before any beat leaves, it would report a wrong figure. No case of
   ``tests/cases`` does this.
-* The feedback timing is checked only to within 60 cycles after pilot 120,
-  since the specification fixes no delay.
+* The bench checks each feedback word only to within 60 cycles after pilot
+  120, not at the 30 cycles that the specification gives.
+* The ring reset race between the flag's and a toggle's crossings is checked
+  by the ring node's assertion on its cause, not by a run with delays on the
+  two synchronizers.
 * A fetch on the address being captured passes with the old or the new word,
   because the collision cycle is not visible at the pins.
 * ``test_mode`` is covered by the scan shift check only, not by the bench.
