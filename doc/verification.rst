@@ -87,9 +87,10 @@ Known weaknesses
 
 * Three control mutants survive the top's mutants check. No input can make
   any of them change an output, but the check's proof stops before it shows
-  this, so they stand as survivors. The run was ``signoff run
-  signoff/cpr_group.toml --only lock,design,bench,mutants`` on the RTL, bench
-  and cases of commit c3e6def. It caught 30 of 30 mutants over all modules
+  this, so they stand as survivors. The last run was CI's function step,
+  ``signoff run signoff/cpr_group.toml --only
+  lock,design,bench,coverage,mutants``, at commit af1f6c5 in a clean clone,
+  which gave the same survivors as at c3e6def. It caught 30 of 30 mutants over all modules
   and 17 of 20 in control logic, one more being proved equivalent.
 
   .. list-table::

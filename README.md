@@ -216,7 +216,8 @@ The test command is:
 It checks the generated files, runs the four-state check, the bench with
 coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
-of passed and failed counts. The function checks run beside the partition's
-flow. From a clean clone with an empty HOME on 8 threads it gave 15 passed,
-0 failed in 988 s at commit 9d8fb58, run at lower priority beside run C9
-(825 s beside run C7 at dd8e830, 516 s alone at 7f70423).
+of passed and failed counts. The function checks of both levels run beside
+the partition's flow, and the top's early check reads the placed,
+scan-stitched top database that the floorplan check builds. From a clean
+clone with an empty HOME on 8 threads it gave 15 passed, 0 failed in 951 s
+at commit af1f6c5, run at lower priority beside run C10.
