@@ -9,7 +9,7 @@ source eco/settings.tcl
 load_round $build_dir/repair.odb $build_dir/repair.spef
 
 proc round_clean {} {
-  set checks [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+  with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
   return [expr {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && ![string match *VIOLATED* $checks]}]
 }
 

@@ -10,11 +10,63 @@ read_parasitics $build_dir/routed.spef
 # run T6 rebuilt from a clean checkout, one round left hold at -15.9 ps once
 # its nets were routed again and extracted.
 proc eco_clean {} {
-  set checks [with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+  with_output_to_variable checks {report_check_types -max_slew -max_capacitance -violators}
   return [expr {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0 && ![string match *VIOLATED* $checks]}]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# A register that the tree left on a trunk net, beside leaf buffers, hangs on
+# that net's whole wire: in run C10 collect_power[51] sat 120 um from its
+# trunk buffer at 69 ps of clock slew at TT. Each such register moves to the
+# nearest leaf buffer of its clock.
+proc move_trunk_registers {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set clock ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> name]} {
+        set clock $name
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$clock eq "" || $registers eq {}} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_$clock [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      puts "trunk register [[$iterm getInst] getName] moved from [$net getName] to [$leaf_net getName], [expr {$best_distance / 1000.0}] um away"
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend moved $net $leaf_net
+    }
+  }
+  return $moved
+}
+
+for {set round 1} {$round <= 4} {incr round} {
   puts "before ECO round $round:"
   report_worst_slack -max
   report_worst_slack -min
@@ -26,6 +78,10 @@ for {set round 1} {$round <= 3} {incr round} {
 
   set before [cell_state]
   global_route -start_incremental
+  set moved_nets {}
+  if {$round == 1} {
+    set moved_nets [move_trunk_registers]
+  }
 
   # Slew is repaired to 20% under the limit, because nets that read 5% under
   # it here came out up to 16 ps over it once rerouted and extracted in run T5.
@@ -36,6 +92,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
   set changed [legalize_changed $before]
   set touched [unroute_changed $before]
+  foreach net $moved_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   puts "ECO round $round: [llength $changed] new or resized cells, [llength $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
   detailed_route_clean eco
