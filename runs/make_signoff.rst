@@ -636,3 +636,75 @@ sign-off run and the failed ``south`` flat timing); with ``make -k`` it did
 not start ``check-clock-revision``, whose prerequisites had failed. The
 ``make handoff`` that was to follow was not run, to leave the machine's
 memory to the next ``south`` round, so C9 wrote no hand-off views.
+
+Run C10
+-------
+
+C10 is one ``make signoff`` from a fresh clone at 6c39b92, the commit that
+keeps the ring node from taking a word while its registered reset is
+active, with the same command lines, environment and machine size as C9
+(15 cores, 47 GB). It started at 04:31. A CI run (``bash .ci/run`` at
+af1f6c5, in a clone of its own at lower priority) ran beside it from 04:32
+to 04:48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Step ended
+   * - by 05:24
+     - partition routed and its sign-off run (``SIGNOFF PASS``, 29 passed,
+       release run, every ``record`` figure within 2% of C9's)
+   * - by 05:24
+     - ``base`` top through the clock tree (2,777 hold buffers, −4.6 ps
+       setup after the tree's repair)
+   * - about 06:37
+     - ``base`` top routed and through its ECO stage (round 1: 53 new or
+       resized cells and 106 nets routed again from +25.7 ps setup and
+       +2.5 ps hold; the stage then stopped as clean)
+   * - 07:10
+     - ``base`` sign-off run, ``SIGNOFF FAIL``
+
+The ring node's change moved the top's synthesis: ABC maps the whole top
+again, and the netlist came out with 11,426 cells against C9's 10,972
+(+4.1%). The ``base`` sign-off run failed three checks:
+
+.. code-block:: none
+
+   FAIL  electrical   7 of 13 items passed, 211 s
+           fail slew/func/SS: 9 pins over; worst u_subcarrier2/pilot_seed_x[4] 0.1617 ns (at most 0.08), ...
+   FAIL  clocks       14 of 16 items passed, 534 s
+           fail slew/func/TT: 69.178 ps (at most 60), collect_power[51]$_DFFE_PP_/CLK; 1 of 2374 pins over
+   FAIL  record       16 of 19 items passed, 0 s
+           fail cell_area_um2: 2355.4, recorded as 2307.7 (within 46.2)
+           fail setup_slack_ns: 0.025048, recorded as 0.005938 (within 0.0178)
+           fail synth_cells: 11426, recorded as 10972 (within 219)
+   SIGNOFF FAIL cpr_group (not signed off): 27 passed; failed: clocks, electrical, record; ...
+
+Slack passed (+25.0 ps setup at SS, +6.4 ps hold), as did DRC, LVS, IR
+drop (2.24%) and power (141.7 mW). Both misses come from the flow:
+
+* The ECO stage's clean test called ``with_output_to_variable`` with the
+  report command where the variable's name belongs, so it never saw a slew
+  violation. Round 1 buffered 57 nets from the placement's estimates, and
+  once routed and extracted the seed nets into ``u_subcarrier2`` read up to
+  162 ps against the partition views' 80 ps. The ECO log shows them
+  ``VIOLATED`` before round 2, which the stage skipped as clean. The south
+  closing rounds had the same test.
+* The clock tree left one register, ``collect_power[51]``, on the trunk net
+  ``clknet_3_7__leaf_datapath_clk`` that feeds ten leaf buffers, 120 um
+  from the trunk buffer, so its clock pin saw the trunk's whole wire (24.7
+  fF) at 69 ps of slew at TT.
+
+The project checks of ``base`` passed: flat setup +18.0 ps at SS (on
+``u_core_config.seed_x[5]`` into ``u_subcarrier0``) and hold +5.3 ps at FF,
+skew 61.9 ps and insertion 478.8 ps at SS (34.0 and 295.6 ps at FF),
+``active``, scan through 17 chains, SLVT 7.0%, idle power 3.1% (2.51 of
+81.30 mW), 61 floorplan checks and ``xcheck``. They read no slew limit, so
+they do not see either miss.
+
+The run was stopped at 07:20 in the ``south`` pins round, since that
+revision was being built on a ``base`` database that sign-off had failed.
+4bc7885 corrects the clean test of both ECO scripts, lets the ``base``
+stage run up to four rounds, and moves a register found on a trunk net to
+the nearest leaf buffer of its clock in the first round.
