@@ -1,5 +1,5 @@
 source flow/cpr_group/settings.tcl
-set_thread_count 6
+set_thread_count 12
 
 # the revision reads the base's databases and writes its own folder
 set base_dir $build_dir

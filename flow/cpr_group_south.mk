@@ -1,5 +1,5 @@
 SOUTH_DIR := $(BUILD)/cpr_group_south
-SOUTH_THREADS ?= 6
+SOUTH_THREADS ?= 12
 SOUTH_COMMON := eco/settings.tcl $(GROUP_COMMON) $(GROUP_VIEWS)
 
 # one openroad session a round, its log beside the database
