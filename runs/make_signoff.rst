@@ -708,3 +708,48 @@ revision was being built on a ``base`` database that sign-off had failed.
 4bc7885 corrects the clean test of both ECO scripts, lets the ``base``
 stage run up to four rounds, and moves a register found on a trunk net to
 the nearest leaf buffer of its clock in the first round.
+
+Run T11
+-------
+
+T11 reran the ``base`` ECO stage of 4bc7885 (be0d63c) in the working tree,
+on copies of C10's partition, routed top and partition sign-off report; the
+content stamps left every earlier stage as C10 built it. The stage moved
+``collect_power[51]`` to ``clknet_leaf_88_datapath_clk``, 28.3 um away, and
+ran four rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Slew and capacitance at the start
+     - Cells, nets routed again
+   * - 1
+     - +25.73
+     - +2.47
+     - 2 slew violations
+     - 52, 104
+   * - 2
+     - +25.63
+     - +6.72
+     - 9 slew violations, the seed inputs of ``u_subcarrier2`` at up to
+       162 ps
+     - 18, 30
+   * - 3
+     - −16.63
+     - +6.72
+     - none
+     - 3, 6
+   * - 4
+     - +15.90
+     - +6.72
+     - none, so the stage ended
+     -
+
+Round 2's buffers on the seed nets cost setup once routed, which round 3
+repaired. The stage took from 07:21 to 08:43 on 8 threads. The sign-off
+run of T11's ``base`` (``--record``, which the command does not allow in a
+release run), the ``base`` project checks and the ``south`` rounds on T11
+(on 12 threads) were started at 09:38 to 09:56.

@@ -284,6 +284,28 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - not read
      - ``cpr_group_south.rst``
+   * - C10
+     - 6c39b92
+     - both levels, ``south`` not reached
+     - clean checkout, ``make signoff``, release runs; stopped in the ``south`` pins round
+     - +25.05 (``base``)
+     - 0
+     - +6.43
+     - 0
+     - 0
+     - 2,355.4
+     - ``make_signoff.rst``
+   * - T11
+     - be0d63c
+     - ``cpr_group`` ``base``
+     - ECO stage again on C10's routed top, four rounds
+     - +15.90 (flow)
+     - 0
+     - +6.72 (flow)
+     - 0
+     - 0
+     - not read
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -343,3 +365,7 @@ round (``make_signoff.rst``).
 S3 is the closing round of 1d67b81 run in the working tree on copies of
 C9's databases, C9's ``south`` database standing as the repair round
 (``cpr_group_south.rst``).
+C10 is the clean run at 6c39b92, the ring node's reset fix; its ``base``
+sign-off run failed on two faults of the ECO stage, and it was stopped
+before the ``south`` revision. T11 is the corrected ECO stage run in the
+working tree on copies of C10's partition and routed ``base`` top.

@@ -27,84 +27,44 @@ in C4 to C7, in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
-Release 1.0 is commit b61cfbe, tagged `v1.0`, and remains the signed-off
-state of both revisions. Run C6 checked it out into a fresh clone with an
-empty `build/` and ran one
-`make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release`, which built the
-partition, the `base` top and the `south` revision to GDS, ran the whole
-sign-off command on each as a release run and every project check of both
-revisions, and ended with exit 0 after 2 hours 53 minutes; `make handoff`
-then wrote the views of all three (`runs/make_signoff.rst`).
+Release 1.0 is commit b61cfbe, tagged `v1.0`, and remains the last
+signed-off state of both revisions. Since then the ring node takes no ring
+word while its registered reset is active (6c39b92, below under RTL
+freeze), so every layout of the top before it is of the old RTL, and both
+revisions must be laid out and signed off again. No release 1.1 exists.
 
-After the release, the top's share of the `active` path was closed in the
-flow (`runs/cpr_group_active.rst`): synthesis keeps one `active` register
-for each partition, the floorplan holds each above its partition's pin, the
-tree clocks it from the partition's own clock branch, and `make
-check-active` fails a path over the share. Run C7, the clean run of that
-change at dd8e830, then missed flat setup by 29.3 ps at SS on the core
-reset into `u_subcarrier3`, a partition input that the top's flow timed
-only through the partition's view, at 334 ps of input transition.
-
-At 9b266d2 the partition views limit every data input's transition to
-80 ps, which the top's repair meets (0 of 816 partition inputs over 80 ps
-at SS, against 418 over 100 ps in C7), the flow asks 10 ps more than
-sign-off on both symbol budgets, and an enable buffer is taken out before
-the tree's gate move (`runs/cpr_group_partition_inputs.rst`). At c1f93a4
-the `south` rounds repair timing inside an incremental global route, since
-the router's callback stopped OpenROAD with a segmentation fault on the
-first resize of that round in the working tree's run T10.
-
-Run C9 is one clean `make signoff` with release runs at c1f93a4
-(`runs/make_signoff.rst`):
-
-| Level | Run C9 at c1f93a4 |
+| Level | Latest run |
 |---|---|
-| `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run |
-| `cpr_group`, `base` | `SIGNOFF PASS`, 30 passed, release run; every project check passed, flat setup +5.9 ps at SS and hold +6.2 ps at FF |
-| `cpr_group`, `south` | not signed off: its sign-off run was stopped by the out-of-memory killer, and a second run of ten groups on the same database gave `SIGNOFF FAIL` on setup, −8.8 ps at SS from the core reset into `u_output_stage.sym_out_data[6]`, which flat timing gives too |
+| `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run, in run C10 at 6c39b92 (unchanged by the ring fix) |
+| `cpr_group`, `base` | C10 at 6c39b92: `SIGNOFF FAIL` on electrical (seed inputs of `u_subcarrier2` at up to 162 ps against 80 ps), clocks (one register at 69 ps of clock slew at TT against 60 ps) and record; slack passed, +25.0 ps setup at SS and +6.4 ps hold. Run T11 at be0d63c reran only the ECO stage on C10's routed database with the corrected clean test: four rounds, the flow reads +15.9 ps setup at SS, +6.7 ps hold and no slew or capacitance violation; its sign-off run was still running when this was written |
+| `cpr_group`, `south` | not built on the new `base`: its rounds on T11 were running when this was written |
 
 Open:
 
-* The `south` revision of C9 misses setup by 8.8 ps at SS, in its
-  sign-off measure and flat. Its repair round repairs on the pins round's
-  parasitics with no setup margin and no round follows it; once its 8 nets
-  were routed again and extracted, the reset path into the output stage
-  read −8.8 ps. The fix is closing rounds on the extracted parasitics until
-  one starts clean, as the `base` ECO stage has, then a clean run. Its
-  other checks read so far pass (clocks 57.3 ps skew at SS, scan, 3 cells
-  added or moved, registers on their base leaves and chain positions,
-  `active`).
-* Commit 1d67b81 adds closing rounds to the `south` revision. Run S3 ran
-  them in the working tree on copies of C9's databases: one round (2
-  cells resized, 1 moved, 4 nets) took setup from −8.8 to +5.6 ps with the
-  flow's constraints, and every `south` project check that finished passed (idle power was still running when this was written; flat setup
-  +2.4 ps at SS on `sym_in_valid`, hold +6.1 ps at FF, skew 57.4 ps, 4
-  cells added or moved, clocks within 5 ps of `base`, floorplan 62 of 62;
-  `runs/cpr_group_south.rst`). Its sign-off run passed slack (+5.6 ps
-  setup at SS, +6.1 ps hold at FF), `frozen`, DRC and LVS, and gave
-  `SIGNOFF FAIL` only on `levels`, because the working tree lacked the
-  partition's own sign-off report, which also left the partitions out of
-  its power figure; with the report copied in, `levels` and
-  `power` (143.3 mW) passed in a partial run. S3 is not signed off, its
-  figures were not recorded, and the closing rounds still need a whole
-  sign-off run, and then one clean `make signoff` for a release 1.1.
-* No release 1.1: a clean run with every check passing at one commit is
-  still to come. The `south` rows of `runs/signoff.csv` hold C7's figures;
-  the `base` top under the revision grew by 4.1% in standard-cell area
-  (2,216.6 to 2,307.7 um²), so the `south` rows need renewing from a
-  signed-off `south` database of this flow before a release run.
+* The `base` and `south` revisions at the ring fix are not signed off (see
+  the table). `runs/signoff.csv` holds C9's `base` figures and C7's `south`
+  figures, which C10's netlist no longer matches (11,426 synthesized cells
+  against 10,972), so both need renewing by a `--record` run.
+* No clean `make signoff` has passed every check at one commit since
+  release 1.0. C10 (`runs/make_signoff.rst`) found the two flow faults that
+  4bc7885 corrects; a clean run at or after be0d63c is still to come.
+* The figures in the targets table below are of runs C9 (`base`) and C6
+  (`south`), both of the RTL before the ring fix.
 * The partitions' registers come later than the top's own: at SS the mean
-  over all registers is 10.5 ps after the top's (7.4 ps in C7). Flat timing
-  counts the symbol budgets from the mean over all registers and sign-off
-  from the top's, and the flow's 10 ps symbol margin was set from C7's
-  7.4 ps, so at the `south` revision's 50% budgets a flat symbol path has
-  about 0.5 ps less room than the flow's figure gives.
-* Flat hold at FF inside the top is +6.2 ps in C9, the thinnest margin.
+  over all registers was 10.5 ps after the top's in C9 (7.4 ps in C7). Flat
+  timing counts the symbol budgets from the mean over all registers and
+  sign-off from the top's, and the flow's 10 ps symbol margin was set from
+  C7's 7.4 ps, so at the `south` revision's 50% budgets a flat symbol path
+  has about 0.5 ps less room than the flow's figure gives.
+* Flat hold at FF inside the top is the thinnest margin: +5.3 ps in C10's
+  `base`.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
-  specification reaches it (`doc/verification.rst`).
-* `make handoff` of C9 had not run when this was written; the hand-off
-  views in `doc/integration.rst` are release 1.0's.
+  specification reaches it (`doc/verification.rst`). A mutant that drops
+  the ring node's new reset term would show only through the assertion,
+  which mutants do not run, since no port-level run without delays shows
+  the crossing race.
+* The hand-off views in `doc/integration.rst` are release 1.0's.
 
 Closed in release 1.0 (run C6): specification, reference model, RTL (frozen, below), testbench (10
 runs, bit-exact against the model), coverage, mutants at both levels, the
@@ -162,6 +122,16 @@ register of its own for the gate reset hold (its reason, a gating check
 die outline is 390.96 × 195.48 um (76,425 um²), with a partition outline of
 the routed run R2. A later RTL change needs a reason from a report, a review
 or a failing test. Coverage runs in CI from the freeze on.
+
+One change came after the freeze, at 6c39b92, in `cpr_ring_node` alone: the
+node takes no ring word while its registered reset is active. Before it, a
+write whose third word was sampled at the second ring edge after
+`ring_rst_n` fell could move the CONFIG_LOAD or FETCH_ADDR toggle on the
+edge where the ring reset flag rose, and a core that saw the toggle's
+crossing first could copy the ring defaults. The ring node's assertion and
+the ring case's new writes fail on the RTL before the change
+(`doc/verification.rst`). The partition is unchanged, and the top was laid
+out again in runs C10 and T11.
 
 
 ## Layout of the repository
