@@ -3,36 +3,36 @@ cpr_group,bench_latency_cycles,240
 cpr_group,bench_load_end_ns,4926
 cpr_group,bench_load_start_ns,835
 cpr_group,bench_symbols_per_cycle,16
-cpr_group,cell_area_um2,2307.68
+cpr_group,cell_area_um2,2356.73
 cpr_group,core_area_um2,75246.3
 cpr_group,die_area_um2,76424.9
 cpr_group,excepted_endpoints,478
 cpr_group,exceptions,10
-cpr_group,hold_slack_ns,0.006169
+cpr_group,hold_slack_ns,0.004927
 cpr_group,max_delays_ns,0.888
 cpr_group,period_ns,0.888
-cpr_group,power_mw,141.62
-cpr_group,setup_slack_ns,0.005938
-cpr_group,synth_cells,10972
+cpr_group,power_mw,141.661
+cpr_group,setup_slack_ns,0.0159
+cpr_group,synth_cells,11426
 cpr_group,timed_endpoints,12574
-cpr_group,wire_length_um,327948
+cpr_group,wire_length_um,329245
 cpr_group_south,bench_latency_cycles,240
 cpr_group_south,bench_load_end_ns,4926
 cpr_group_south,bench_load_start_ns,835
 cpr_group_south,bench_symbols_per_cycle,16
-cpr_group_south,cell_area_um2,2217.02
+cpr_group_south,cell_area_um2,2356.78
 cpr_group_south,core_area_um2,75246.3
 cpr_group_south,die_area_um2,76424.9
 cpr_group_south,excepted_endpoints,478
 cpr_group_south,exceptions,10
-cpr_group_south,hold_slack_ns,0.007174
+cpr_group_south,hold_slack_ns,0.005255
 cpr_group_south,max_delays_ns,0.888
 cpr_group_south,period_ns,0.888
-cpr_group_south,power_mw,142.817
-cpr_group_south,setup_slack_ns,0.010565
-cpr_group_south,synth_cells,10916
-cpr_group_south,timed_endpoints,12558
-cpr_group_south,wire_length_um,432217
+cpr_group_south,power_mw,143.369
+cpr_group_south,setup_slack_ns,0.015491
+cpr_group_south,synth_cells,11426
+cpr_group_south,timed_endpoints,12574
+cpr_group_south,wire_length_um,433570
 cpr_subcarrier,bench_latency_cycles,240
 cpr_subcarrier,bench_load_end_ns,4926
 cpr_subcarrier,bench_load_start_ns,835

@@ -36,15 +36,17 @@ revisions must be laid out and signed off again. No release 1.1 exists.
 | Level | Latest run |
 |---|---|
 | `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run, in run C10 at 6c39b92 (unchanged by the ring fix) |
-| `cpr_group`, `base` | C10 at 6c39b92: `SIGNOFF FAIL` on electrical (seed inputs of `u_subcarrier2` at up to 162 ps against 80 ps), clocks (one register at 69 ps of clock slew at TT against 60 ps) and record; slack passed, +25.0 ps setup at SS and +6.4 ps hold. Run T11 at be0d63c reran only the ECO stage on C10's routed database with the corrected clean test: four rounds, the flow reads +15.9 ps setup at SS, +6.7 ps hold and no slew or capacitance violation; its sign-off run was still running when this was written |
-| `cpr_group`, `south` | not built on the new `base`: its rounds on T11 were running when this was written |
+| `cpr_group`, `base` | Run T11 at be0d63c (C10's routed top, ECO stage rerun with the corrected clean test, four rounds): `SIGNOFF PASS`, 29 passed, a `--record` run and so not a release run; setup +15.9 ps at SS, hold +4.9 ps, clock slew 29.0 ps, skew 47.4 ps, 141.7 mW, IR drop 2.24%. Its project checks passed: flat setup +1.0 ps at SS (on `u_core_config.seed_x[5]` into `u_subcarrier0`), flat hold +6.7 ps at FF, skew 49.1 ps and insertion 478.0 ps at SS, `active`, scan, SLVT 7.0%, idle power 3.1%. C10 itself failed electrical, clocks and record on two faults of the ECO stage that 4bc7885 corrects |
+| `cpr_group`, `south` | rounds on T11 built to GDS at be0d63c; its sign-off run was still running when this was written, so the revision is not signed off |
 
 Open:
 
-* The `base` and `south` revisions at the ring fix are not signed off (see
-  the table). `runs/signoff.csv` holds C9's `base` figures and C7's `south`
-  figures, which C10's netlist no longer matches (11,426 synthesized cells
-  against 10,972), so both need renewing by a `--record` run.
+* `base` at the ring fix is signed off only in T11's `--record` run, not
+  in a release run, and `south` not at all. `runs/signoff.csv` holds T11's
+  `base` figures and still C7's `south` figures.
+* Flat setup of `base` is +1.0 ps at SS in T11, on a seed input of
+  `u_subcarrier0` that the ECO's seed-net buffers slowed: the thinnest
+  setup margin of the design.
 * No clean `make signoff` has passed every check at one commit since
   release 1.0. C10 (`runs/make_signoff.rst`) found the two flow faults that
   4bc7885 corrects; a clean run at or after be0d63c is still to come.
@@ -56,8 +58,7 @@ Open:
   sign-off from the top's, and the flow's 10 ps symbol margin was set from
   C7's 7.4 ps, so at the `south` revision's 50% budgets a flat symbol path
   has about 0.5 ps less room than the flow's figure gives.
-* Flat hold at FF inside the top is the thinnest margin: +5.3 ps in C10's
-  `base`.
+* Hold is thin: +4.9 ps in T11's `base` sign-off run and +6.7 ps flat at FF.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
