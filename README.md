@@ -37,13 +37,14 @@ revisions must be laid out and signed off again. No release 1.1 exists.
 |---|---|
 | `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run, in run C10 at 6c39b92 (unchanged by the ring fix) |
 | `cpr_group`, `base` | Run T11 at be0d63c (C10's routed top, ECO stage rerun with the corrected clean test, four rounds): `SIGNOFF PASS`, 29 passed, a `--record` run and so not a release run; setup +15.9 ps at SS, hold +4.9 ps, clock slew 29.0 ps, skew 47.4 ps, 141.7 mW, IR drop 2.24%. Its project checks passed: flat setup +1.0 ps at SS (on `u_core_config.seed_x[5]` into `u_subcarrier0`), flat hold +6.7 ps at FF, skew 49.1 ps and insertion 478.0 ps at SS, `active`, scan, SLVT 7.0%, idle power 3.1%. C10 itself failed electrical, clocks and record on two faults of the ECO stage that 4bc7885 corrects |
-| `cpr_group`, `south` | rounds on T11 built to GDS at be0d63c; its sign-off run was still running when this was written, so the revision is not signed off |
+| `cpr_group`, `south` | rounds on T11 at be0d63c, on 12 threads: `SIGNOFF PASS`, 30 passed, a `--record` run and so not a release run; setup +15.5 ps at SS, hold +5.3 ps, clock slew 29.0 ps, skew 46.9 ps, 143.4 mW. Its project checks (`checks-south`, `check-clock-revision`) were not run |
 
 Open:
 
-* `base` at the ring fix is signed off only in T11's `--record` run, not
-  in a release run, and `south` not at all. `runs/signoff.csv` holds T11's
-  `base` figures and still C7's `south` figures.
+* Both revisions at the ring fix are signed off only in T11's `--record`
+  runs, in the working tree, not in release runs from a clean checkout.
+  `runs/signoff.csv` holds T11's figures of both. The `south` project
+  checks and a clean `make signoff` at be0d63c or later are still to come.
 * Flat setup of `base` is +1.0 ps at SS in T11, on a seed input of
   `u_subcarrier0` that the ECO's seed-net buffers slowed: the thinnest
   setup margin of the design.
