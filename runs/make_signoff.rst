@@ -749,7 +749,21 @@ ran four rounds:
      -
 
 Round 2's buffers on the seed nets cost setup once routed, which round 3
-repaired. The stage took from 07:21 to 08:43 on 8 threads. The sign-off
-run of T11's ``base`` (``--record``, which the command does not allow in a
-release run), the ``base`` project checks and the ``south`` rounds on T11
-(on 12 threads) were started at 09:38 to 09:56.
+repaired. The stage took from 07:21 to 08:43 on 8 threads. The ``south``
+rounds then ran on T11's ``base`` at be0d63c on 12 threads; the closing
+stage found the repair round clean (``closing rounds: 0``). Both revisions
+were signed off with ``--record``, which the command does not allow in a
+release run, so neither is a release run:
+
+.. code-block:: none
+
+   SIGNOFF PASS cpr_group: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cpr_group_south: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``base``: setup +15.9 ps at SS, hold +4.9 ps, register clock slew 29.0 ps,
+skew 47.4 ps, 141.7 mW, IR drop 2.24%. ``south``: setup +15.5 ps, hold
++5.3 ps, clock slew 29.0 ps, skew 46.9 ps, 143.4 mW. The ``base`` project
+checks (``make checks-cpr_group``) all passed, with flat setup +1.0 ps at
+SS on ``u_core_config.seed_x[5]`` into ``u_subcarrier0``, flat hold
++6.7 ps at FF, skew 49.1 ps and insertion 478.0 ps at SS. The ``south``
+project checks and ``check-clock-revision`` were not run.

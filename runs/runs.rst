@@ -297,14 +297,14 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - ``make_signoff.rst``
    * - T11
      - be0d63c
-     - ``cpr_group`` ``base``
-     - ECO stage again on C10's routed top, four rounds
-     - +15.90 (flow)
+     - ``cpr_group``, both revisions
+     - ECO stage again on C10's routed top, four rounds, then the ``south`` rounds; ``--record`` sign-off runs
+     - +15.90 (``base``), +15.49 (``south``)
      - 0
-     - +6.72 (flow)
+     - +4.93, +5.26
      - 0
      - 0
-     - not read
+     - 2,356.7
      - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
@@ -368,4 +368,6 @@ C9's databases, C9's ``south`` database standing as the repair round
 C10 is the clean run at 6c39b92, the ring node's reset fix; its ``base``
 sign-off run failed on two faults of the ECO stage, and it was stopped
 before the ``south`` revision. T11 is the corrected ECO stage run in the
-working tree on copies of C10's partition and routed ``base`` top.
+working tree on copies of C10's partition and routed ``base`` top, with the
+``south`` rounds on it; both revisions gave ``SIGNOFF PASS`` in
+``--record`` runs.

@@ -11,19 +11,14 @@ exactly 240 cycles.
 
 <img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of the `south` revision of run C7 at
-dd8e830 (release 1.0's, runs S1, C5 and C6, is in the history of the file):
-the spine
-along the north edge with the input bank at the west end, the output bank at
-the east end and the estimation logic and monitor SRAMs in the middle, the
-four partitions in a row below it, shown as abstracts, and the output bus
-(yellow) dropping on M7 over `u_subcarrier3` to its pins on the south edge.
-The small green marks along the bottom of the spine above each partition,
-absent in C6, are the `active` registers with their clock delay buffers.
-The `base` revision, with the output bus on the
-east edge, is in `runs/cpr_group_routed.png`, drawn from run C9's database
-at c1f93a4, and the partition, the same
-in C4 to C7, in `runs/cpr_subcarrier_routed.png`.
+The picture is the routed top of the `south` revision of run T11 at
+be0d63c: the spine along the north edge with the input bank at the west
+end, the output bank at the east end and the estimation logic and monitor
+SRAMs in the middle, the four partitions in a row below it, shown as
+abstracts, and the output bus (yellow) dropping on M7 over `u_subcarrier3`
+to its pins on the south edge. The `base` revision of T11, with the output
+bus on the east edge, is in `runs/cpr_group_routed.png`, and the partition,
+the same since C4, in `runs/cpr_subcarrier_routed.png`.
 
 ## Status
 
@@ -44,13 +39,11 @@ Open:
 * Both revisions at the ring fix are signed off only in T11's `--record`
   runs, in the working tree, not in release runs from a clean checkout.
   `runs/signoff.csv` holds T11's figures of both. The `south` project
-  checks and a clean `make signoff` at be0d63c or later are still to come.
+  checks and a clean `make signoff` at be0d63c or later, the first since
+  release 1.0 to pass every check at one commit, are still to come.
 * Flat setup of `base` is +1.0 ps at SS in T11, on a seed input of
   `u_subcarrier0` that the ECO's seed-net buffers slowed: the thinnest
   setup margin of the design.
-* No clean `make signoff` has passed every check at one commit since
-  release 1.0. C10 (`runs/make_signoff.rst`) found the two flow faults that
-  4bc7885 corrects; a clean run at or after be0d63c is still to come.
 * The figures in the targets table below are of runs C9 (`base`) and C6
   (`south`), both of the RTL before the ring fix.
 * The partitions' registers come later than the top's own: at SS the mean
