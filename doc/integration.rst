@@ -249,9 +249,8 @@ Clocks
      - 888 ps (10 ns in scan shift)
      - the subcarrier symbol rate divided by four
      - must run while either reset is asserted or the ring reset flag is set
-       (specification, section Resets). It may stop at other times. Pending
-       configuration loads and fetches then complete when it runs again, and
-       traffic resumes.
+       (specification, section Resets). It may stop at other times, under
+       the rules of the specification, section Configuration and fetches.
    * - ``ring_clk``
      - 10 ns
      - asynchronous to ``core_clk``

@@ -439,10 +439,11 @@ holds the word and toggles an acknowledge, which the ring samples through a
 synchronizer before it copies the word into FETCH_DATA_HI and FETCH_DATA_LO
 and sets READY. A write to FETCH_ADDR while READY is 0 is ignored.
 
-``core_clk`` may stop outside the resets and the ring reset flag. Pending
-loads and fetches then complete when it runs again, and traffic resumes. A
-held register that is written while ``core_clk`` is stopped can therefore be
-taken by a pending load.
+``core_clk`` may stop outside the resets and the ring reset flag. A pending
+fetch and a pending load then complete when it runs again, and traffic
+resumes. A second CONFIG_LOAD write before ``core_clk`` has run 4 cycles since
+the first cancels both loads, so it must wait. A held register that is
+written while ``core_clk`` is stopped can be taken by the pending load.
 
 FETCH_STATUS.CORE_RESET follows the core reset 2 to 3 ring cycles late. A
 fetch started in that window after a core reset begins or ends may return
