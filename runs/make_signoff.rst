@@ -767,3 +767,103 @@ checks (``make checks-cpr_group``) all passed, with flat setup +1.0 ps at
 SS on ``u_core_config.seed_x[5]`` into ``u_subcarrier0``, flat hold
 +6.7 ps at FF, skew 49.1 ps and insertion 478.0 ps at SS. The ``south``
 project checks and ``check-clock-revision`` were not run.
+
+Run C12
+-------
+
+C12 is one ``make -k -j4 THREADS=8 signoff SIGNOFF_FLAGS=--release`` and then
+``make -j4 THREADS=8 handoff`` from a fresh clone at 0de1b19, with an empty
+HOME, on a new machine of the same size (15 cores, 47 GB). The commit holds
+the ring node's reset fix and 4bc7885's ECO stage, so it is the first clean
+run of both. It started at 15:37 and ended at 17:54.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Step ended
+   * - 15:53
+     - partition routed, its sign-off run following (``SIGNOFF PASS``)
+   * - 15:59
+     - ``base`` top through the clock tree
+   * - 16:50
+     - ``base`` top through its ECO stage and streamed
+   * - 17:30
+     - ``south`` rounds and GDS (``closing rounds: 0``)
+   * - 17:52
+     - ``base`` and ``south`` sign-off runs and project checks
+   * - 17:54
+     - hand-off views of all three folders
+
+The ``base`` ECO stage ran the same four rounds as T11, with the same
+slack before each (+25.73, +25.63, −16.63 and +15.90 ps at SS, hold
++2.47 ps, then +6.72 ps) and the same counts of cells and nets. Every
+sign-off run was a release run:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 244 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cpr_subcarrier: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1362 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cpr_group: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       8 of 8 items passed, 130 s
+   PASS  drc          3 of 3 items passed, 1001 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cpr_group_south: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cpr_subcarrier``
+     - ``base``
+     - ``south``
+   * - Setup at SS, sign-off
+     - +39.4 ps
+     - +15.9 ps
+     - +15.5 ps
+   * - Hold, sign-off (worst corner)
+     - +4.2 ps
+     - +4.9 ps
+     - +5.3 ps
+   * - Setup at SS, flat
+     -
+     - +1.0 ps
+     - +0.6 ps
+   * - Hold at FF, flat
+     -
+     - +6.7 ps
+     - +6.4 ps
+   * - Register clock slew at TT
+     - 14.1 ps
+     - 29.0 ps
+     - 29.0 ps
+   * - Skew and insertion through the hierarchy at SS
+     -
+     - 49.1 and 478.0 ps
+     - 48.7 and 478.6 ps
+   * - Power (estimate)
+     - 30.8 mW
+     - 141.7 mW
+     - 143.4 mW
+   * - Static IR drop (estimate)
+     - 0.38%
+     - 2.24%
+     - 2.24%
+
+Every figure that ``runs/signoff.csv`` records is equal to T11's at each
+level, and the layout pictures drawn from C12's databases are byte-identical
+to T11's. The project checks of both revisions passed: scan shift through
+17 chains, SLVT 7.0% of the top's cells (24.3% in the partition), idle power
+3.1% (2.51 of 81.30 mW) for ``base`` and 3.0% (2.51 of 84.30 mW) for
+``south``, ``active``, 61 and 62 floorplan checks, ``xcheck``, the ``south``
+changes (2 cells moved and resized, 0.01% of 18,091, 2,374 registers on
+their base clock nets and chain positions) and ``check-clock-revision``,
+whose largest change is +2.6 ps on the earliest register of
+``u_subcarrier3`` at SS. The worst flat setup path of both revisions ends
+at ``u_subcarrier0/seed_x[5]``, a seed input that the ECO's buffers slowed.
+``make cpr_group_south-report``, run on C12's databases afterwards, gave
+the ``south`` symbol ports +41.1 ps setup at SS and +3.4 ps hold at FF on
+``sym_in_*`` and +128.2 and +96.0 ps on ``sym_out_*``.

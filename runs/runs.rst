@@ -306,6 +306,17 @@ estimates until sign-off. Area is standard-cell area without taps and fill.
      - 0
      - 2,356.7
      - ``make_signoff.rst``
+   * - C12
+     - 0de1b19
+     - both levels, both revisions
+     - clean checkout, ``make signoff`` and ``make handoff``, release runs (release 1.1)
+     - +39.39 (partition), +15.90 (``base``), +15.49 (``south``)
+     - 0
+     - +4.19, +4.93, +5.26
+     - 0
+     - 0
+     - 2,356.7 (``base``), 2,356.8 (``south``)
+     - ``make_signoff.rst``
 
 P1 missed only on paths from the ``pilot_seed_x``, ``pilot_seed_y`` and
 ``sc_index`` ports into deep logic, which the next commit registers at the
@@ -371,3 +382,7 @@ before the ``south`` revision. T11 is the corrected ECO stage run in the
 working tree on copies of C10's partition and routed ``base`` top, with the
 ``south`` rounds on it; both revisions gave ``SIGNOFF PASS`` in
 ``--record`` runs.
+C12 is the clean run at 0de1b19, tagged ``v1.1``: every sign-off run is a
+release run and gives ``SIGNOFF PASS``, every project check of both
+revisions passes, and the figures that ``runs/signoff.csv`` records equal
+T11's.

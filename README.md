@@ -11,65 +11,58 @@ exactly 240 cycles.
 
 <img src="runs/cpr_group_south_routed.png" alt="Routed cpr_group, south revision" width="560">
 
-The picture is the routed top of the `south` revision of run T11 at
-be0d63c: the spine along the north edge with the input bank at the west
-end, the output bank at the east end and the estimation logic and monitor
-SRAMs in the middle, the four partitions in a row below it, shown as
-abstracts, and the output bus (yellow) dropping on M7 over `u_subcarrier3`
-to its pins on the south edge. The `base` revision of T11, with the output
-bus on the east edge, is in `runs/cpr_group_routed.png`, and the partition,
-the same since C4, in `runs/cpr_subcarrier_routed.png`.
+The picture is the routed top of the `south` revision of run C12 at
+0de1b19 (release 1.1): the spine along the north edge with the input bank
+at the west end, the output bank at the east end and the estimation logic
+and monitor SRAMs in the middle, the four partitions in a row below it,
+shown as abstracts, and the output bus (yellow) dropping on M7 over
+`u_subcarrier3` to its pins on the south edge. The `base` revision, with
+the output bus on the east edge, is in `runs/cpr_group_routed.png`, and the
+partition in `runs/cpr_subcarrier_routed.png`, both from C12.
 
 ## Status
 
-Release 1.0 is commit b61cfbe, tagged `v1.0`, and remains the last
-signed-off state of both revisions. Since then the ring node takes no ring
-word while its registered reset is active (6c39b92, below under RTL
-freeze), so every layout of the top before it is of the old RTL, and both
-revisions must be laid out and signed off again. No release 1.1 exists.
+Release 1.1 is commit 0de1b19, tagged `v1.1`. Run C12, one `make signoff`
+with release runs and then `make handoff` from a clean clone at that
+commit, gave `SIGNOFF PASS` at both levels and both revisions, and every
+project check passed. Nothing stands in `signoff/pending`.
 
-| Level | Latest run |
+| Level | Run C12 at 0de1b19, release runs |
 |---|---|
-| `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed, release run, in run C10 at 6c39b92 (unchanged by the ring fix) |
-| `cpr_group`, `base` | Run T11 at be0d63c (C10's routed top, ECO stage rerun with the corrected clean test, four rounds): `SIGNOFF PASS`, 29 passed, a `--record` run and so not a release run; setup +15.9 ps at SS, hold +4.9 ps, clock slew 29.0 ps, skew 47.4 ps, 141.7 mW, IR drop 2.24%. Its project checks passed: flat setup +1.0 ps at SS (on `u_core_config.seed_x[5]` into `u_subcarrier0`), flat hold +6.7 ps at FF, skew 49.1 ps and insertion 478.0 ps at SS, `active`, scan, SLVT 7.0%, idle power 3.1%. C10 itself failed electrical, clocks and record on two faults of the ECO stage that 4bc7885 corrects |
-| `cpr_group`, `south` | rounds on T11 at be0d63c, on 12 threads: `SIGNOFF PASS`, 30 passed, a `--record` run and so not a release run; setup +15.5 ps at SS, hold +5.3 ps, clock slew 29.0 ps, skew 46.9 ps, 143.4 mW. Its project checks (`checks-south`, `check-clock-revision`) were not run |
+| `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed; setup +39.4 ps at SS, hold +4.2 ps at FF, clock slew 14.1 ps, 30.8 mW, IR drop 0.38% |
+| `cpr_group`, `base` | `SIGNOFF PASS`, 30 passed; setup +15.9 ps at SS, hold +4.9 ps, clock slew 29.0 ps, skew 47.4 ps, 141.7 mW, IR drop 2.24%; project checks pass |
+| `cpr_group`, `south` | `SIGNOFF PASS`, 31 passed; setup +15.5 ps at SS, hold +5.3 ps, clock slew 29.0 ps, skew 46.9 ps, 143.4 mW, IR drop 2.24%; project checks and `check-clock-revision` pass |
 
 Open:
 
-* Both revisions at the ring fix are signed off only in T11's `--record`
-  runs, in the working tree, not in release runs from a clean checkout.
-  `runs/signoff.csv` holds T11's figures of both. The `south` project
-  checks and a clean `make signoff` at be0d63c or later, the first since
-  release 1.0 to pass every check at one commit, are still to come.
-* Flat setup of `base` is +1.0 ps at SS in T11, on a seed input of
-  `u_subcarrier0` that the ECO's seed-net buffers slowed: the thinnest
-  setup margin of the design.
-* The figures in the targets table below are of runs C9 (`base`) and C6
-  (`south`), both of the RTL before the ring fix.
+* Flat setup at SS is +1.0 ps in `base` and +0.6 ps in `south`, on the
+  seed input `u_subcarrier0/seed_x[5]`, which the ECO's seed-net buffers
+  slowed. It is the thinnest setup margin of the design.
+* Hold is thin: +4.9 ps (`base`) and +5.3 ps (`south`) at sign-off, +6.7
+  and +6.4 ps flat at FF. `make cpr_group_south-report` reads +3.1 and
+  +3.4 ps on `sym_in_*` at FF with the `south` revision's 50% budgets.
 * The partitions' registers come later than the top's own: at SS the mean
   over all registers was 10.5 ps after the top's in C9 (7.4 ps in C7). Flat
   timing counts the symbol budgets from the mean over all registers and
   sign-off from the top's, and the flow's 10 ps symbol margin was set from
   C7's 7.4 ps, so at the `south` revision's 50% budgets a flat symbol path
   has about 0.5 ps less room than the flow's figure gives.
-* Hold is thin: +4.9 ps in T11's `base` sign-off run and +6.7 ps flat at FF.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
-  the ring node's new reset term would show only through the assertion,
-  which mutants do not run, since no port-level run without delays shows
-  the crossing race.
-* The hand-off views in `doc/integration.rst` are release 1.0's.
+  the ring node's reset term from its write enable would show only through
+  the ring node's assertion, which mutants do not run, since no port-level
+  run without delays shows the crossing race.
 
-Closed in release 1.0 (run C6): specification, reference model, RTL (frozen, below), testbench (10
-runs, bit-exact against the model), coverage, mutants at both levels, the
-four-state reset check, both levels and both revisions routed and streamed
-with DRC and LVS passing, static IR drop, scan shift through all chains,
-flat timing across both levels in both modes, the clocks through the
-hierarchy, idle power, the SLVT share and the floorplan targets. Every stage
-of both levels and both revisions was run three times from clean checkouts
-(runs C4 with S1, C5 and C6) and gave byte-identical databases. Closed
-since: the `active` share (C7, C9) and C7's flat reset miss (T10, C9).
+Release 1.1 covers the specification, reference model, RTL
+(frozen, below), testbench (10 runs, bit-exact against the model),
+coverage, mutants at both levels, the four-state reset check, both levels
+and both revisions routed and streamed with DRC and LVS passing, static IR
+drop, scan shift through all chains, flat timing across both levels in both
+modes, the clocks through the hierarchy, the `active` share, idle power,
+the SLVT share and the floorplan targets. C12's recorded figures equal
+those of T11, an earlier build of the same scripts, and its layout pictures
+are byte-identical to T11's.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
@@ -77,36 +70,35 @@ with the symbol output bus on the east edge and 40% symbol budgets, and
 the east half of the south edge and tightens both symbol budgets to 50%
 (`doc/integration.rst`, `runs/cpr_group_south.rst`).
 
-The `base` column is run C9 at c1f93a4; the `south` column is run C6 at
-b61cfbe (release 1.0), an ECO on C6's own `base`, until C9's `south`
-lands. Timing is the sign-off command's, flat timing and clocks are `make
-check-flat-timing` and `make check-clocks` on both levels' routed netlists.
+Every figure in the table below is of run C12 at 0de1b19. Timing is the
+sign-off command's, flat timing and clocks are `make check-flat-timing` and
+`make check-clocks` on both levels' routed netlists.
 
-| Target (requirements) | `base`, C9 at c1f93a4 | `south`, C6 at b61cfbe |
+| Target (requirements) | `base` | `south` |
 |---|---|---|
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +5.9 ps at sign-off, +5.9 ps flat | top +10.6 ps at sign-off, +6.6 ps flat |
-| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +6.2 ps at sign-off, +6.2 ps flat | top +7.2 ps at sign-off, +7.2 ps flat |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +590.1 ps flat at SS, hold +6.2 ps at FF | shift setup +620.2 ps flat at SS, hold +7.2 ps at FF |
-| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50% with the flow's 10 ps margin (C9's `south` pins round): `sym_in_*` +6.6 ps setup, +16.6 ps hold, `sym_out_*` +223.5 and +43.6 ps | met in sign-off at 50%: `sym_in_*` +48.3 ps setup, +21.5 ps hold, `sym_out_*` +126.0 and +90.0 ps (`make cpr_group_south-report`) |
-| Skew 100 ps, insertion 595 ps through the hierarchy | 54.8 and 491.9 ps at SS, 49.0 and 311.4 ps at FF | 56.9 and 491.4 ps at SS, 51.3 and 311.9 ps at FF |
-| Register clock slew 60 ps at TT | 24.5 ps | 22.1 ps |
-| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 73.4 ps at FF (at least 60) | partition banks 47.7 ps and 79.6 ps (reported), monitor SRAMs 74.1 ps at FF |
-| Idle standard-cell power at most 15% of full load | 3.1% (2.50 of 81.30 mW at TT, estimate) | 2.4% (2.03 of 83.30 mW at TT, estimate) |
-| SLVT at most 35% of cells | partition 24.3%, top's own cells 5.4% | top's own cells 5.7% |
-| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 13 moved (0.08% of 16,635), 13 resized; every register on its base clock net and chain position |
-| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +4.0 ps on the earliest port register at SS |
-| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as C6's `base` |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | partition +39.4 ps; top +15.9 ps at sign-off, +1.0 ps flat | top +15.5 ps at sign-off, +0.6 ps flat |
+| Hold at FF, 8 ps uncertainty | partition +4.2 ps; top +5.3 ps at FF and +4.9 ps at SS at sign-off, +6.7 ps flat | top +5.3 ps at sign-off, +6.4 ps flat |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +610.7 ps flat at SS, hold +6.7 ps at FF | shift setup +610.7 ps flat at SS, hold +6.4 ps at FF |
+| Symbol budgets 40% (`base`), 50% (`south`); feedback 55%, ring 50% | met in sign-off at 40%; at 50% (`make cpr_group_south-report`): `sym_in_*` +39.6 ps setup, +3.1 ps hold, `sym_out_*` +247.7 and +37.6 ps | met in sign-off at 50%: `sym_in_*` +41.1 ps setup, +3.4 ps hold, `sym_out_*` +128.2 and +96.0 ps (`make cpr_group_south-report`) |
+| Skew 100 ps, insertion 595 ps through the hierarchy | 49.1 and 478.0 ps at SS, 32.2 and 294.9 ps at FF | 48.7 and 478.6 ps at SS, 34.2 and 296.9 ps at FF |
+| Register clock slew 60 ps at TT | 29.0 ps | 29.0 ps |
+| SRAM clock lead (plan) | partition banks 47.7 ps at FF, 79.6 ps at SS (reported); monitor SRAMs 86.2 ps at FF (at least 60) | partition banks 47.7 ps and 79.6 ps (reported), monitor SRAMs 86.5 ps at FF |
+| Idle standard-cell power at most 15% of full load | 3.1% (2.51 of 81.30 mW at TT, estimate) | 3.0% (2.51 of 84.30 mW at TT, estimate) |
+| SLVT at most 35% of cells | partition 24.3%, top's own cells 7.0% | top's own cells 7.0% |
+| Cells added or moved by the ECO at most 3% of the top's own | | 0 added, 2 moved and resized (0.01% of 18,091); every register on its base clock net and chain position |
+| Clocks of `south` within 5 ps of `base` (`make check-clock-revision`) | | every figure within 5 ps of `base`; the largest change is +2.6 ps on the earliest register of `u_subcarrier3` at SS |
+| Outline 2:1, partitions at 54%, channels at most 12 um | 390.96 × 195.48 um, partition 92.72 × 135.00 um with a core of 12,030 um² at 56.8% routed, channels 5.9 to 6.2 um | same outline, partitions and macros as `base` |
 | Pin sides, routing layers (M1 to M6, M7, M8 and M9 power) | `make check-floorplan`: 61 passed, 0 failed | `make check-floorplan-south`: 62 passed, 0 failed |
-| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.92% on VSS, at 141.6 mW | top 2.24% on VDD, 1.93% on VSS, at 142.8 mW |
+| Static IR drop at most 3% (0.5% partition, 2.5% top) | partition 0.38%; top 2.24% on VDD, 1.92% on VSS, at 141.7 mW | top 2.24% on VDD, 1.93% on VSS, at 143.4 mW |
 | DRC and LVS | pass at both levels (the kit has no antenna rules for the command) | pass |
 | Throughput 16 symbols per polarization per cycle | 16 (`FIGURE symbols_per_cycle`, bench `test=workload` in each sign-off run) | 16 |
 | Latency at most 256 cycles | 240 (`FIGURE latency_cycles`), checked on every beat | 240 |
-| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 10,972 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | 29,632 and 10,916 (the `base` netlist of C6) |
+| Size about 28,000 cells per partition, 14,000 at the top | 29,632 and 11,426 synthesized, `COEF_WIDTH` = 8; the locked `cells` is a ceiling at twice the plan | 29,632 and 11,426 (the `base` netlist) |
 
 Every figure rests on the SRAMs' typical-only views and is an estimate.
 `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures of
-the last whole sign-off run of each level and revision (`base` from T10,
-equal to C9's; `south` from C7).
+the last whole sign-off run of each level and revision (T11's, which C12's
+release runs matched within the command's 2%; they are equal).
 
 
 ## RTL freeze
@@ -119,14 +111,12 @@ the routed run R2. A later RTL change needs a reason from a report, a review
 or a failing test. Coverage runs in CI from the freeze on.
 
 One change came after the freeze, at 6c39b92, in `cpr_ring_node` alone: the
-node takes no ring word while its registered reset is active. Before it, a
-write whose third word was sampled at the second ring edge after
-`ring_rst_n` fell could move the CONFIG_LOAD or FETCH_ADDR toggle on the
-edge where the ring reset flag rose, and a core that saw the toggle's
-crossing first could copy the ring defaults. The ring node's assertion and
-the ring case's new writes fail on the RTL before the change
-(`doc/verification.rst`). The partition is unchanged, and the top was laid
-out again in runs C10 and T11.
+node takes no ring word while its registered reset is active, so neither
+the CONFIG_LOAD nor the FETCH_ADDR toggle can change on the edge where the
+ring reset flag rises. The ring node's assertion and the ring case's writes
+at the second ring edge after `ring_rst_n` falls test it
+(`doc/verification.rst`). The partition is unchanged, and release 1.1 lays
+out the top again on it.
 
 
 ## Layout of the repository
@@ -166,9 +156,9 @@ base clock leaf and chain position), `pin-order` and `check-clock-revision`
 (clocks within 5 ps of `base`). `SIGNOFF_FLAGS=--release` makes each sign-off
 run a release run. `make -k -j4 THREADS=8 signoff` runs the sign-off runs and
 checks beside each other. Each stage runs again only when the content of its
-inputs changes. From a clean checkout on 15 cores both levels reach GDS in
-about 90 minutes, the `south` rounds take about an hour, and the sign-off
-runs and checks about an hour more; run C6 took 2 hours 53 minutes in all. The `south` rounds' detailed routing
+inputs changes. From a clean checkout on 15 cores run C12 reached the routed
+`base` top in 73 minutes and the routed `south` revision in 113, and ended
+with the sign-off runs, checks and hand-off views after 2 hours 17 minutes. The `south` rounds' detailed routing
 peaks at 17 GB, so no more than three jobs should run beside it on a 48 GB
 machine. `make handoff` then writes the hand-off views of the partition and
 both revisions into `build/handoff` (`doc/integration.rst`). `make bench`
