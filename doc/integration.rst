@@ -22,8 +22,8 @@ approval.
      - ``base``
      - ``south``
    * - Database
-     - routed top of run C5
-     - ECO on the routed ``base`` of run C5
+     - routed top of run C12
+     - ECO on the routed ``base`` of run C12
    * - ``sym_out_*`` pins
      - east edge, M4, within the spine
      - east half of the south edge, M7
@@ -38,7 +38,7 @@ approval.
      - ``signoff/cpr_group_south.toml``
    * - Standard cells added or moved against ``base``
      -
-     - 0 added, 13 moved (0.08% of 16,635), 13 resized; at most 3%
+     - 0 added, 2 moved (0.01% of 18,091), 2 resized; at most 3%
 
 Both revisions have the same function and the same latency of 240 cycles,
 and the same clock tree, outline, power grid, macros and partitions. Every
@@ -58,10 +58,8 @@ into ``build/handoff``, from the routed databases. It builds no database, so
 it runs after ``make signoff`` and ``make cpr_group_south-route``, and it
 fails when a view is missing or empty. Each folder holds a generated
 ``manifest.txt`` that gives, for every file, its source, the command that
-made it and its SHA-256 sum. In run C5 it wrote all three folders at
-commit c8b9640, and in run C6, the release run, at commit b61cfbe. The
-views of C6 have the sums of C5's, except the GDS and SPEF files, whose
-content differs only in the dates written into them.
+made it and its SHA-256 sum. Run C12 wrote all three folders at commit
+0de1b19 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +104,7 @@ in um (x, y), with the die's south-west corner at the origin. The full list
 of each revision is ``pin_order.txt`` in its hand-off folder, generated from
 the routed database by ``scripts/pin_order.tcl``.
 
-.. list-table:: ``base`` (run C5)
+.. list-table:: ``base`` (run C12)
    :header-rows: 1
 
    * - Edge
@@ -175,7 +173,7 @@ is placed from the east core edge westwards on every second M7 track that is
 clear of the power straps on M7, so its pitch is 0.128 um with 15 wider gaps
 at the straps.
 
-.. list-table:: ``south``, output bus (run C5)
+.. list-table:: ``south``, output bus (run C12)
    :header-rows: 1
 
    * - Edge
@@ -231,9 +229,9 @@ every output with a 5 fF load.
      - asynchronous
 
 The flow closes both symbol buses at 50% already in ``base``. At 50% the
-worst ``sym_in_*`` path of ``south`` has 48.3 ps of setup slack at SS and
-21.5 ps of hold slack at FF, and the worst ``sym_out_*`` path 126.0 and
-90.0 ps (run C5, ``runs/cpr_group_south.rst``).
+worst ``sym_in_*`` path of ``south`` has 41.1 ps of setup slack at SS and
+3.4 ps of hold slack at FF, and the worst ``sym_out_*`` path 128.2 and
+96.0 ps (run C12, ``make cpr_group_south-report``).
 
 Clocks
 ------
@@ -262,7 +260,7 @@ the partitions (``make check-clocks``). The clock tree is frozen by the ECO,
 and ``make check-clock-revision`` holds every figure of ``south`` within
 5 ps of ``base``.
 
-.. list-table:: ``core_clk`` insertion delay of ``base`` (run C5)
+.. list-table:: ``core_clk`` insertion delay of ``base`` (run C12)
    :header-rows: 1
 
    * - Figure
@@ -270,44 +268,54 @@ and ``make check-clock-revision`` holds every figure of ``south`` within
      - FF
      - Limit
    * - Earliest register
-     - 432.7 ps
-     - 260.6 ps
+     - 428.9 ps
+     - 262.7 ps
      -
    * - Latest register (insertion delay)
-     - 490.3 ps
-     - 311.3 ps
+     - 478.0 ps
+     - 294.9 ps
      - 595 ps
    * - Skew through the hierarchy
-     - 57.6 ps
-     - 50.7 ps
+     - 49.1 ps
+     - 32.2 ps
      - 100 ps
    * - Registers on the symbol and feedback ports
-     - 432.7 to 470.0 ps
-     - 265.4 to 289.0 ps
+     - 428.9 to 466.4 ps
+     - 263.8 to 288.3 ps
      -
 
 The timing models give ``core_clk`` and ``ring_clk`` as clock pins with
 the minimum and maximum clock tree paths that OpenSTA's
-``write_timing_model`` finds, which the chip's clock tree builder can take as
-pin insertion delays. They are written without the driving cell on the
-clock port, and are not the same measure as the flat figures above, which
-include it.
+``write_timing_model`` finds. They are written without the driving cell on
+the clock port, and are not the same measure as the flat figures above,
+which include it. The chip's clock tree builder can take the ``ring_clk``
+paths as pin insertion delays. Note that the ``core_clk`` maximum is shorter
+than the minimum at every corner, so it cannot serve as an insertion delay,
+and ``core_clk`` is balanced with the flat figures above.
 
-.. list-table:: Clock tree paths in the timing models of ``base`` (run C5)
+.. list-table:: Clock tree paths in the timing models of ``base`` (run C12), rise and fall
    :header-rows: 1
 
-   * - Clock
-     - SS, min to max
-     - TT, min to max
-     - FF, min to max
-   * - ``core_clk``
-     - 261.6 to 452.4 ps
-     - 198.4 to 353.8 ps
-     - 162.7 to 298.0 ps
-   * - ``ring_clk``
-     - 62.4 to 77.0 ps
-     - 48.0 to 60.5 ps
-     - 40.1 to 52.0 ps
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` minimum
+     - 249.7 to 252.0 ps
+     - 190.0 to 194.1 ps
+     - 156.5 to 161.0 ps
+   * - ``core_clk`` maximum
+     - 186.1 to 199.3 ps
+     - 145.5 to 153.6 ps
+     - 123.4 to 131.4 ps
+   * - ``ring_clk`` minimum
+     - 59.2 to 61.9 ps
+     - 45.1 to 46.7 ps
+     - 37.4 to 38.8 ps
+   * - ``ring_clk`` maximum
+     - 82.0 to 84.6 ps
+     - 65.6 to 68.8 ps
+     - 57.3 to 61.0 ps
 
 Resets
 ------
@@ -341,7 +349,7 @@ shift path of every scan flip-flop. Shift runs at 100 MHz on both clocks, and
 the ``shift`` constraints time it. The scan flip-flops have an inverting
 output, so a chain inverts when it holds an odd number of inversions.
 
-.. list-table:: Scan chains (run C5)
+.. list-table:: Scan chains (run C12)
    :header-rows: 1
 
    * - Chains
@@ -379,15 +387,15 @@ add: 0.5% inside each partition and 2.5% at the top.
      - Drop
      - Limit
    * - ``cpr_subcarrier``
-     - C5
+     - C12
      - 0.38% on VDD, 0.30% on VSS
      - 0.5%
    * - ``cpr_group``, ``base``
-     - C5
-     - 2.24% on VDD, 1.91% on VSS
+     - C12
+     - 2.24% on VDD, 1.92% on VSS
      - 2.5%
    * - ``cpr_group``, ``south``
-     - C5
+     - C12
      - 2.24% on VDD, 1.93% on VSS
      - 2.5%
 
@@ -412,20 +420,15 @@ through the built trees (``make check-idle-power CHECK_STAGE=final``).
      - Idle
      - Ratio
      - Limit
-   * - T6 (``base``)
+   * - C12 (``base``)
      - 81.30 mW
-     - 2.01 mW
-     - 2.5%
+     - 2.51 mW
+     - 3.1%
      - 15%
-   * - C5 (``base``)
-     - 81.30 mW
-     - 2.03 mW
-     - 2.5%
-     - 15%
-   * - C5 (``south``)
-     - 83.30 mW
-     - 2.03 mW
-     - 2.4%
+   * - C12 (``south``)
+     - 84.30 mW
+     - 2.51 mW
+     - 3.0%
      - 15%
 
 The idle group draws mostly leakage and the clock tree up to the gates,

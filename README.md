@@ -47,6 +47,12 @@ Open:
   sign-off from the top's, and the flow's 10 ps symbol margin was set from
   C7's 7.4 ps, so at the `south` revision's 50% budgets a flat symbol path
   has about 0.5 ps less room than the flow's figure gives.
+* The top's hand-off Liberty, written by OpenSTA's `write_timing_model`,
+  gives `core_clk` a maximum clock tree path shorter than its minimum at
+  every corner (186.1 against 249.7 ps at SS in C12), which looks like the
+  path to the partitions' clock pins without their own trees. The
+  integration notes therefore give the flat insertion figures for
+  balancing `core_clk`. The `ring_clk` paths are usable as they stand.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
