@@ -3,7 +3,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all bench xcheck vectors signoff signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group ci clean
+.PHONY: all bench xcheck ring-reset vectors signoff signoff-cpr_subcarrier signoff-cpr_group checks-cpr_group ci clean
 
 all: cpr_subcarrier-place cpr_group-place
 
@@ -27,6 +27,9 @@ bench:
 xcheck:
 	bash scripts/xcheck.sh
 
+ring-reset:
+	bash scripts/ring_reset.sh
+
 # Every level and both revisions of the top to GDS, the whole sign-off run of
 # each, and the project's own checks. With make -k -j4 the partition's
 # sign-off runs beside the top's flow, and the sign-off runs and checks of
@@ -46,7 +49,7 @@ checks-cpr_group: cpr_group-route
 	status=0; \
 	$(MAKE) check-scan check-vt check-idle-power CHECK_STAGE=final || status=1; \
 	$(MAKE) check-flat-timing check-clocks check-active || status=1; \
-	$(MAKE) check-floorplan xcheck || status=1; \
+	$(MAKE) check-floorplan xcheck ring-reset || status=1; \
 	exit $$status
 
 ci:

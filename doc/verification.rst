@@ -19,6 +19,43 @@ delays brings the flag and a toggle across on the same core edge, so the
 race between the two crossings never shows at the ports, and the assertion
 checks its cause instead.
 
+The ring reset testbench (``tb/cpr_ring_reset_tb.sv``) checks the same rule
+by its outputs. It connects the ring node, the core's configuration copy and
+the reset synchronizers as the top does, and it delays the ring reset flag on
+its way into the core by 0, 100, 300 and 600 ps in turn. The fetch request
+enters the core through a synchronizer and handshake connected as in the
+monitor, which is not instantiated. Each case starts with both resets
+together, loads configuration A (seeds X 0x2222 and Y 0x1111, gain 7) and
+then writes seeds B (X 0x3333, Y 0x4444) without a load. In the last write,
+``ring_rst_n`` falls 4.5 ns after the ring edge that samples the header or
+the second word and stays low for 30 ns. That write is timed so that a core
+edge follows the second ring edge after ``ring_rst_n`` falls by 20 to 90 ps.
+A toggle that moved on that ring edge would therefore reach the core one
+edge before a flag delayed by 100 ps or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Last write
+     - Expected in the core
+   * - ``load_e2``
+     - CONFIG_LOAD, third word at the second ring edge
+     - configuration A kept, the copy never changes
+   * - ``load_e1``
+     - CONFIG_LOAD, third word at the first ring edge
+     - seeds B loaded with gain 7
+   * - ``fetch_e2``
+     - FETCH_ADDR, third word at the second ring edge
+     - no fetch started, configuration A kept
+
+``scripts/ring_reset.sh`` (``make ring-reset``) runs the three cases at each
+delay with Icarus. It then builds a copy of the ring node without the reset
+term of ``accepted`` and fails unless that copy fails at least one case. The
+copy passes at 0 ps, as the top bench does. From 100 ps on, it loads the
+ring defaults in ``load_e2`` and starts a fetch in ``fetch_e2``, so the
+mutant is caught by the outputs alone.
+
 Bench runs
 ----------
 
@@ -62,7 +99,9 @@ Project checks
 --------------
 
 Each of these was seen to fail on a bad input: ``scripts/xcheck.sh`` (no
-reset), ``scripts/check_generated.sh`` (an edited case file),
+reset), ``scripts/ring_reset.sh`` (the ring node without the reset term of
+``accepted``, which the script itself runs on every call),
+``scripts/check_generated.sh`` (an edited case file),
 ``scripts/check_floorplan.tcl`` (a partition moved 8 um and a routing layer
 of M8), ``scripts/scan_shift.sh`` (one chain input tied to 0),
 ``scripts/vt_share.tcl`` (a limit of 1%), ``scripts/idle_power.sh`` (a
@@ -209,9 +248,9 @@ Known weaknesses
   ``tests/cases`` does this.
 * The bench checks each feedback word only to within 60 cycles after pilot
   120, not at the 30 cycles that the specification gives.
-* The ring reset race between the flag's and a toggle's crossings is checked
-  by the ring node's assertion on its cause, not by a run with delays on the
-  two synchronizers.
+* The sign-off command's mutants check runs the top bench only, which has no
+  delays, so a mutant that drops the reset term of the ring node's
+  ``accepted`` would survive there. The ring reset testbench catches it.
 * A fetch on the address being captured passes with the old or the new word,
   because the collision cycle is not visible at the pins.
 * ``test_mode`` is covered by the scan shift check only, not by the bench.

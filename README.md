@@ -56,9 +56,10 @@ Open:
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
-  the ring node's reset term from its write enable would show only through
-  the ring node's assertion, which mutants do not run, since no port-level
-  run without delays shows the crossing race.
+  the ring node's reset term from its write enable passes the top bench,
+  whose runs have no delays, and is caught by the ring reset testbench
+  (`make ring-reset`), which delays the ring reset flag's crossing into
+  the core.
 
 Release 1.1 covers the specification, reference model, RTL
 (frozen, below), testbench (10 runs, bit-exact against the model),
@@ -119,9 +120,9 @@ or a failing test. Coverage runs in CI from the freeze on.
 One change came after the freeze, at 6c39b92, in `cpr_ring_node` alone: the
 node takes no ring word while its registered reset is active, so neither
 the CONFIG_LOAD nor the FETCH_ADDR toggle can change on the edge where the
-ring reset flag rises. The ring node's assertion and the ring case's writes
-at the second ring edge after `ring_rst_n` falls test it
-(`doc/verification.rst`). The partition is unchanged, and release 1.1 lays
+ring reset flag rises. The ring node's assertion, the ring case's writes
+at the second ring edge after `ring_rst_n` falls and the ring reset
+testbench test it (`doc/verification.rst`). The partition is unchanged, and release 1.1 lays
 out the top again on it.
 
 
@@ -155,8 +156,8 @@ through its ECO rounds, then the `south` rounds on the routed `base`), runs
 the whole sign-off command on the partition and on each revision, and then
 the project's own checks on each revision: `check-scan`, `check-vt` and
 `check-idle-power` on the routed databases, `check-flat-timing` and
-`check-clocks` and `check-active` (both levels flat), `check-floorplan`
-and `xcheck`, and for
+`check-clocks` and `check-active` (both levels flat), `check-floorplan`,
+`xcheck` and `ring-reset`, and for
 `south` also `check-south-changes` (cells added and moved, registers on their
 base clock leaf and chain position), `pin-order` and `check-clock-revision`
 (clocks within 5 ps of `base`). `SIGNOFF_FLAGS=--release` makes each sign-off
@@ -174,7 +175,7 @@ The test command is:
 
     bash .ci/run
 
-It checks the generated files, runs the four-state check, the bench with
+It checks the generated files, runs the four-state check, the ring reset testbench, the bench with
 coverage and mutants at both levels, the partition's flow through placement,
 early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks of both levels run beside
