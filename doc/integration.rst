@@ -288,10 +288,10 @@ The timing models give ``core_clk`` and ``ring_clk`` as clock pins with
 the minimum and maximum clock tree paths that OpenSTA's
 ``write_timing_model`` finds. They are written without the driving cell on
 the clock port, and are not the same measure as the flat figures above,
-which include it. The chip's clock tree builder can take the ``ring_clk``
-paths as pin insertion delays. Note that the ``core_clk`` maximum is shorter
-than the minimum at every corner, so it cannot serve as an insertion delay,
-and ``core_clk`` is balanced with the flat figures above.
+which include it. Note that the ``core_clk`` maximum is shorter than the
+minimum at every corner, so it cannot serve as an insertion delay, and
+``core_clk`` must be balanced with the flat figures above. The paths are
+given as the tool writes them.
 
 .. list-table:: Clock tree paths in the timing models of ``base`` (run C12), rise and fall
    :header-rows: 1
