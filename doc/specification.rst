@@ -553,8 +553,8 @@ and chain 16 holds the ring-domain flip-flops.
 Floorplan and sizes
 -------------------
 
-The sizes below come from the routed partition of run R2 and the routed top
-of run T5, and are recomputed whenever synthesis moves the cell area by more
+The sizes below come from the routed partition of run R2 and the routed tops
+of runs T5 and C12, and are recomputed whenever synthesis moves the cell area by more
 than a few percent.
 
 .. list-table:: Standard cells
@@ -570,13 +570,13 @@ than a few percent.
      - 56,000
    * - ``cpr_group``, own logic
      - 14,000
-     - 10,916 (run T5)
+     - 11,426 (run C12)
      - 28,000
 
 The planned counts are estimates. The sign-off limits bound the cell count of
 each level at twice its plan, as a ceiling and not as a target, because
 synthesis settings alone move the count by about half. At ``COEF_WIDTH`` = 8
-the partition comes to 6% over its plan and the top's own logic to 22%
+the partition comes to 6% over its plan and the top's own logic to 18%
 under it.
 
 A partition holds 3,680 um² of standard cells after synthesis and two
@@ -649,7 +649,7 @@ The partition's registers see a mean insertion of 233.1 ps at SS, from
 The partition flow writes these figures beside its views, and the top's tree
 balances each partition clock pin so that this mean meets the mean of the
 top's own registers. The hierarchy allows 595 ps of insertion and 100 ps of
-skew. The top of run T6 gives 492.2 ps and 61.7 ps at SS.
+skew. The top of run C12 gives 478.0 ps and 49.1 ps at SS.
 
 The partition's timing views hold scalar arcs, taken at the drive that the
 partition's own constraints give each input (a ``BUFx2`` beside the pin), so
