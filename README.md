@@ -52,11 +52,11 @@ Open:
   every corner (186.1 against 249.7 ps at SS in C12), which looks like the
   path to the partitions' clock pins without their own trees. The
   integration notes therefore give the flat insertion figures for
-  balancing `core_clk`. The partition's own view gives its longest rising
-  path as 249.6 ps at SS, while flat timing puts the partition's latest
-  registers about 290 ps behind its clock pin, so none of these paths is
-  exact. The top's tree balances on the partition's measured register
-  insertion, not on these paths.
+  balancing `core_clk`. The partition's own view is consistent with the
+  partition's measured insertion at a sharp clock edge (139.6 to 249.6 ps
+  in the view at SS, against banks at 142.6 ps and registers at 220.9 to
+  243.8 ps in C12's insertion file). The top's tree balances on that
+  measured insertion, not on the views' paths.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
