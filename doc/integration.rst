@@ -58,8 +58,9 @@ into ``build/handoff``, from the routed databases. It builds no database, so
 it runs after ``make signoff`` and ``make cpr_group_south-route``, and it
 fails when a view is missing or empty. Each folder holds a generated
 ``manifest.txt`` that gives, for every file, its source, the command that
-made it and its SHA-256 sum. Run C12 wrote all three folders at commit
-0de1b19 (release 1.1).
+made it and its SHA-256 sum. The views of release 1.1 are written from the
+databases of run C12 at commit 8a34ef3, whose Liberty of the top carries
+measured clock tree paths (section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +286,15 @@ and ``make check-clock-revision`` holds every figure of ``south`` within
      -
 
 The timing models give ``core_clk`` and ``ring_clk`` as clock pins with
-the minimum and maximum clock tree paths that OpenSTA's
-``write_timing_model`` finds. They are written without the driving cell on
-the clock port, and are not the same measure as the flat figures above,
-which include it. Note that the ``core_clk`` maximum is shorter than the
-minimum at every corner, so it cannot serve as an insertion delay, and
-``core_clk`` must be balanced with the flat figures above. The paths are
-given as the tool writes them.
+their minimum and maximum clock tree paths, which the chip's clock tree
+builder can take as pin insertion delays. Each path is measured over every
+sink of the clock in the top, and a partition's clock pin adds the paths of
+the partition's own view. The paths are taken without the driving cell on
+the clock port and at a sharp edge into each partition, so they are not the
+same measure as the flat figures above. The flat latest register is
+22.1 ps later than the rising maximum at SS.
 
-.. list-table:: Clock tree paths in the timing models of ``base`` (run C12), rise and fall
+.. list-table:: Clock tree paths in the timing models of ``base`` (run C12), rising and falling edge
    :header-rows: 1
 
    * - Path
@@ -301,21 +302,23 @@ given as the tool writes them.
      - TT
      - FF
    * - ``core_clk`` minimum
-     - 249.7 to 252.0 ps
-     - 190.0 to 194.1 ps
-     - 156.5 to 161.0 ps
+     - 237.2 and 239.4 ps
+     - 180.5 and 184.4 ps
+     - 148.7 and 152.9 ps
    * - ``core_clk`` maximum
-     - 186.1 to 199.3 ps
-     - 145.5 to 153.6 ps
-     - 123.4 to 131.4 ps
+     - 455.9 and 508.4 ps
+     - 351.1 and 369.2 ps
+     - 292.9 and 305.9 ps
    * - ``ring_clk`` minimum
-     - 59.2 to 61.9 ps
-     - 45.1 to 46.7 ps
-     - 37.4 to 38.8 ps
+     - 56.2 and 58.8 ps
+     - 42.9 and 44.4 ps
+     - 35.6 and 36.9 ps
    * - ``ring_clk`` maximum
-     - 82.0 to 84.6 ps
-     - 65.6 to 68.8 ps
-     - 57.3 to 61.0 ps
+     - 86.1 and 88.8 ps
+     - 68.9 and 72.2 ps
+     - 60.2 and 64.1 ps
+
+The ``south`` models differ from these by at most 1.3 ps.
 
 Resets
 ------

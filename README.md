@@ -27,6 +27,13 @@ with release runs and then `make handoff` from a clean clone at that
 commit, gave `SIGNOFF PASS` at both levels and both revisions, and every
 project check passed. Nothing stands in `signoff/pending`.
 
+The hand-off views of release 1.1 are written by `make handoff` at
+8a34ef3 from C12's databases. The views that C12 itself wrote at 0de1b19
+differ only in the top's clock tree paths, where `write_timing_model` gave
+`core_clk` a maximum below its minimum (186.1 against 249.7 ps at SS).
+8a34ef3 measures those paths over every clock sink instead (237.2 to
+455.9 ps rising at SS, `doc/integration.rst`).
+
 | Level | Run C12 at 0de1b19, release runs |
 |---|---|
 | `cpr_subcarrier` | `SIGNOFF PASS`, 29 passed; setup +39.4 ps at SS, hold +4.2 ps at FF, clock slew 14.1 ps, 30.8 mW, IR drop 0.38% |
@@ -47,16 +54,6 @@ Open:
   sign-off from the top's, and the flow's 10 ps symbol margin was set from
   C7's 7.4 ps, so at the `south` revision's 50% budgets a flat symbol path
   has about 0.5 ps less room than the flow's figure gives.
-* The top's hand-off Liberty, written by OpenSTA's `write_timing_model`,
-  gives `core_clk` a maximum clock tree path shorter than its minimum at
-  every corner (186.1 against 249.7 ps at SS in C12), which looks like the
-  path to the partitions' clock pins without their own trees. The
-  integration notes therefore give the flat insertion figures for
-  balancing `core_clk`. The partition's own view is consistent with the
-  partition's measured insertion at a sharp clock edge (139.6 to 249.6 ps
-  in the view at SS, against banks at 142.6 ps and registers at 220.9 to
-  243.8 ps in C12's insertion file). The top's tree balances on that
-  measured insertion, not on the views' paths.
 * Three control mutants survive at the top and six mutants in the
   partition, each with the reason that no input allowed by the
   specification reaches it (`doc/verification.rst`). A mutant that drops
