@@ -29,7 +29,8 @@ project check passed. Nothing stands in `signoff/pending`.
 
 The hand-off views of release 1.1 are written by `make handoff` at
 8a34ef3 from C12's databases. The views that C12 itself wrote at 0de1b19
-differ only in the top's clock tree paths, where `write_timing_model` gave
+came from the same databases and scripts except for the top's clock tree
+paths in its Liberty, where `write_timing_model` gave
 `core_clk` a maximum below its minimum (186.1 against 249.7 ps at SS).
 8a34ef3 measures those paths over every clock sink instead (237.2 to
 455.9 ps rising at SS, `doc/integration.rst`).
