@@ -867,3 +867,28 @@ at ``u_subcarrier0/seed_x[5]``, a seed input that the ECO's buffers slowed.
 ``make cpr_group_south-report``, run on C12's databases afterwards, gave
 the ``south`` symbol ports +41.1 ps setup at SS and +3.4 ps hold at FF on
 ``sym_in_*`` and +128.2 and +96.0 ps on ``sym_out_*``.
+
+C12's hand-off views of the top gave ``core_clk`` a longest clock tree path
+below its shortest at every corner, as ``write_timing_model`` writes them:
+
+.. code-block:: none
+
+   timing_type : min_clock_tree_path;   cell_rise 249.71971   cell_fall 251.98172
+   timing_type : max_clock_tree_path;   cell_rise 186.05260   cell_fall 199.25233
+
+8a34ef3 measures both paths of each clock over all its sinks, adding a
+partition view's own paths at the partition's clock pin, and ``make
+handoff`` at that commit rewrote the views from C12's databases in 2
+minutes:
+
+.. code-block:: none
+
+   core_clk: 2214 sinks, min 237.2 and 239.4 ps, max 455.9 and 508.4 ps (rise and fall)
+   ring_clk: 166 sinks, min 56.2 and 58.8 ps, max 86.1 and 88.8 ps (rise and fall)
+   PASS handoff base: 10 files in build/handoff/base
+   PASS handoff south: 10 files in build/handoff/south
+
+These equal ``report_clock_latency`` on the same session at SS. The flat
+latest register (478.0 ps) is 22.1 ps later than the rising maximum, since
+the flat figure is driven and takes the partitions' trees at their real
+clock slew.
