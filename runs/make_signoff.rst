@@ -889,6 +889,7 @@ minutes:
    PASS handoff south: 10 files in build/handoff/south
 
 These equal ``report_clock_latency`` on the same session at SS. The flat
-latest register (478.0 ps) is 22.1 ps later than the rising maximum, since
-the flat figure is driven and takes the partitions' trees at their real
-clock slew.
+latest register (478.0 ps) is 22.1 ps later than the rising maximum. The
+flat figure has the driving cell on the clock port and reads the
+partitions' own netlists, while the measured paths take neither, so the
+difference was not broken down further.
