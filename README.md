@@ -71,7 +71,9 @@ drop, scan shift through all chains, flat timing across both levels in both
 modes, the clocks through the hierarchy, the `active` share, idle power,
 the SLVT share and the floorplan targets. C12's recorded figures equal
 those of T11, an earlier build of the same scripts, and its layout pictures
-are byte-identical to T11's.
+are byte-identical to T11's. The ring reset testbench came after the
+release, at 577a8aa, and passes on the released RTL, which is unchanged
+since.
 
 The block comes in two revisions of the top on the same partition: `base`,
 with the symbol output bus on the east edge and 40% symbol budgets, and
