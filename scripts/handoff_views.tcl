@@ -8,16 +8,14 @@ proc setting {name} {
   return $::env($name)
 }
 
-# clock tree path values of a Liberty file by pin, keyed min_rise,
-# min_fall, max_rise and max_fall
-proc clock_tree_paths {file} {
-  set stream [open $file]
-  set lines [split [read $stream] \n]
-  close $stream
-  set paths [dict create]
+# lines of a Liberty file that hold a clock tree path value, each as
+# {index pin key value} with key min_rise, min_fall, max_rise or max_fall
+proc clock_tree_path_lines {lines} {
+  set found {}
   set pin ""
   set type ""
   set edge ""
+  set index 0
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set type ""
@@ -26,8 +24,25 @@ proc clock_tree_paths {file} {
       set type ""
     } elseif {[regexp {cell_(rise|fall)\(} $line -> edge]} {
     } elseif {$type ne "" && [regexp {values\("([-0-9.eE+]+)"\)} $line -> value]} {
-      dict set paths $pin ${type}_$edge $value
+      lappend found [list $index $pin ${type}_$edge $value]
     }
+    incr index
+  }
+  return $found
+}
+
+proc read_lines {file} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  return $lines
+}
+
+proc clock_tree_paths {file} {
+  set paths [dict create]
+  foreach entry [clock_tree_path_lines [read_lines $file]] {
+    lassign $entry index pin key value
+    dict set paths $pin $key $value
   }
   if {![dict size $paths]} {
     error "$file has no clock tree paths"
@@ -41,34 +56,22 @@ proc clock_tree_paths {file} {
 }
 
 proc rewrite_clock_tree_paths {file measured} {
-  set stream [open $file]
-  set lines [split [read $stream] \n]
-  close $stream
-  set pin ""
-  set type ""
-  set edge ""
+  set lines [read_lines $file]
   set replaced 0
-  set result {}
-  foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set type ""
-    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
-    } elseif {[regexp {timing_type} $line]} {
-      set type ""
-    } elseif {[regexp {cell_(rise|fall)\(} $line -> edge]} {
-    } elseif {$type ne "" && [dict exists $measured $pin]
-              && [regexp {^(\s*values\(")[-0-9.eE+]+("\);.*)$} $line -> head tail]} {
-      set line [format "%s%.5f%s" $head [dict get $measured $pin ${type}_$edge] $tail]
+  foreach entry [clock_tree_path_lines $lines] {
+    lassign $entry index pin key value
+    if {[dict exists $measured $pin]
+        && [regexp {^(\s*values\(")[-0-9.eE+]+("\);.*)$} [lindex $lines $index] -> head tail]} {
+      lset lines $index [format "%s%.5f%s" $head [dict get $measured $pin $key] $tail]
       incr replaced
     }
-    lappend result $line
   }
   set expected [expr {4 * [dict size $measured]}]
   if {$replaced != $expected} {
     error "$file: $replaced clock tree path values set, expected $expected"
   }
   set stream [open $file w]
-  puts -nonewline $stream [join $result \n]
+  puts -nonewline $stream [join $lines \n]
   close $stream
 }
 
@@ -139,8 +142,8 @@ if {$view eq "liberty"} {
         }
         set edge [dict get $edges [lindex [split $key _] 1]]
         set delay [expr {$arrival - $edge + [dict get $extra $key]}]
-        set bound [expr {[string match min* $key] ? "min" : "max"}]
-        dict set paths $key [expr "${bound}([dict get $paths $key], $delay)"]
+        set bound [lindex [split $key _] 0]
+        dict set paths $key [tcl::mathfunc::$bound [dict get $paths $key] $delay]
       }
       incr sinks
     }
