@@ -442,7 +442,7 @@ and sets READY. A write to FETCH_ADDR while READY is 0 is ignored.
 ``core_clk`` may stop outside the resets and the ring reset flag. A pending
 fetch and a pending load then complete when it runs again, and traffic
 resumes. A second CONFIG_LOAD write before ``core_clk`` has run 4 cycles since
-the first cancels both loads, so it must wait. A held register that is
+the first can cancel both loads, so it must wait. A held register that is
 written while ``core_clk`` is stopped can be taken by the pending load.
 
 FETCH_STATUS.CORE_RESET follows the core reset 2 to 3 ring cycles late. A
