@@ -54,6 +54,7 @@
   "bench": {
     "top": "cpr_group_tb",
     "files": [
+      "tb/cpr_ring_map_pkg.sv",
       "tb/cpr_group_tb.sv"
     ],
     "inc": [],

@@ -34,6 +34,7 @@
       "rtl/cpr_monitor.sv",
       "rtl/cpr_ring_node.sv",
       "rtl/cpr_group.sv",
+      "tb/cpr_ring_map_pkg.sv",
       "tb/cpr_group_tb.sv"
     ],
     "inc": [],

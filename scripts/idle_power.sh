@@ -79,7 +79,7 @@ printf '`verilator_config\nno_inline -module "cpr_subcarrier"\n' >"$out/power.vl
 replace "$out/power.vlt"
 verilator --binary --timing --trace-saif -j "${CHECK_THREADS:-3}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1" --top-module power_tb -Mdir "$out/obj" -o power_tb \
-  "$out/power.vlt" rtl/cpr_pkg.sv tb/cpr_group_tb.sv tb/idle_power_tb.sv tb/power_window.sv tb/power_tb.sv \
+  "$out/power.vlt" rtl/cpr_pkg.sv tb/cpr_ring_map_pkg.sv tb/cpr_group_tb.sv tb/idle_power_tb.sv tb/power_window.sv tb/power_tb.sv \
   "$out/cpr_group.v" "$out/cpr_subcarrier.v" "$out/cells.v" \
   tb/models/asap7_icg.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   >"$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log" >&2; fail "the bench did not build"; }

@@ -25,7 +25,7 @@ run_bench() {
         if ! iverilog -g2012 -gno-assertions -P cpr_ring_reset_tb.FLAG_DELAY_PS="$delay" \
             -o "$out/$name-$delay.vvp" -s cpr_ring_reset_tb \
             rtl/cpr_pkg.sv rtl/cpr_sync.sv rtl/cpr_reset_sync.sv rtl/cpr_handshake.sv \
-            rtl/cpr_core_config.sv "$node" tb/cpr_ring_reset_tb.sv >"$out/$name-$delay.compile.log" 2>&1; then
+            rtl/cpr_core_config.sv "$node" tb/cpr_ring_map_pkg.sv tb/cpr_ring_reset_tb.sv >"$out/$name-$delay.compile.log" 2>&1; then
             cat "$out/$name-$delay.compile.log"
             echo "FAIL $name bench does not compile at flag delay $delay ps"
             return 1

@@ -2,20 +2,14 @@ module cpr_group_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import cpr_ring_map_pkg::*;
+
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_AUX = 1024;
   localparam int LATENCY = 240;
   localparam int POWER_UP_MASK = 8;
 
-  // ring registers
-  localparam logic [7:0] ADDR_ID = 8'h00;
-  localparam logic [7:0] ADDR_PILOT_SEED = 8'h01;
-  localparam logic [7:0] ADDR_FREQ_GAIN = 8'h02;
-  localparam logic [7:0] ADDR_CONFIG_LOAD = 8'h03;
-  localparam logic [7:0] ADDR_FETCH_ADDR = 8'h04;
-  localparam logic [7:0] ADDR_FETCH_STATUS = 8'h05;
-  localparam logic [7:0] ADDR_FETCH_DATA_HI = 8'h06;
-  localparam logic [7:0] ADDR_FETCH_DATA_LO = 8'h07;
+  // ring register values
   localparam logic [31:0] ID_VALUE = 32'h4350_5231;
   localparam logic [31:0] SEED_DEFAULT = 32'h6B35_1ACE;
 
@@ -403,16 +397,12 @@ module cpr_group_tb;
     ring_receive(3, reply);
   endtask
 
-  function automatic logic [15:0] header_of(input bit write, input int hop, input logic [7:0] address);
-    return {write, 1'b0, 6'(hop), address};
-  endfunction
-
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     logic [15:0] reply [];
     logic [15:0] header;
     header = header_of(1'b0, 0, address);
     ring_packet(header, 32'h0, reply);
-    if (reply[0] !== (header | 16'h4000))
+    if (reply[0] !== (header | HEADER_DONE))
       fail($sformatf("read of %h answered with header %h", address, reply[0]));
     value = {reply[1], reply[2]};
   endtask
@@ -422,7 +412,7 @@ module cpr_group_tb;
     logic [15:0] header;
     header = header_of(1'b1, 0, address);
     ring_packet(header, value, reply);
-    if (reply[0] !== (header | 16'h4000) || {reply[1], reply[2]} !== value)
+    if (reply[0] !== (header | HEADER_DONE) || {reply[1], reply[2]} !== value)
       fail($sformatf("write of %h to %h answered with %h %h %h", value, address, reply[0], reply[1], reply[2]));
   endtask
 
@@ -656,8 +646,8 @@ module cpr_group_tb;
     ring_packet(header_of(1'b1, 63, ADDR_FREQ_GAIN), 32'h0000_0005, reply);
     if (reply[0] !== header_of(1'b1, 62, ADDR_FREQ_GAIN) || {reply[1], reply[2]} !== 32'h5)
       fail($sformatf("HOP 63 write forwarded as %h %h %h", reply[0], reply[1], reply[2]));
-    ring_packet(header_of(1'b1, 0, ADDR_FREQ_GAIN) | 16'h4000, 32'h0000_0007, reply);
-    if (reply[0] !== (header_of(1'b1, 0, ADDR_FREQ_GAIN) | 16'h4000) || {reply[1], reply[2]} !== 32'h7)
+    ring_packet(header_of(1'b1, 0, ADDR_FREQ_GAIN) | HEADER_DONE, 32'h0000_0007, reply);
+    if (reply[0] !== (header_of(1'b1, 0, ADDR_FREQ_GAIN) | HEADER_DONE) || {reply[1], reply[2]} !== 32'h7)
       fail($sformatf("answered write forwarded as %h %h %h", reply[0], reply[1], reply[2]));
     expect_register(ADDR_FREQ_GAIN, 32'h0000_000F, "packets for other nodes change nothing");
     $display("CHECK HOP forwarding and answered packets pass unchanged");
@@ -690,9 +680,9 @@ module cpr_group_tb;
     ring_tx_sampled.delete();
     ring_send(words);
     ring_receive(9, reply);
-    if ({reply[0], reply[1], reply[2]} !== {header_of(1'b0, 0, ADDR_ID) | 16'h4000, ID_VALUE}
-        || {reply[3], reply[4], reply[5]} !== {header_of(1'b1, 0, ADDR_FREQ_GAIN) | 16'h4000, 32'h2}
-        || {reply[6], reply[7], reply[8]} !== {header_of(1'b0, 0, ADDR_FREQ_GAIN) | 16'h4000, 32'h2})
+    if ({reply[0], reply[1], reply[2]} !== {header_of(1'b0, 0, ADDR_ID) | HEADER_DONE, ID_VALUE}
+        || {reply[3], reply[4], reply[5]} !== {header_of(1'b1, 0, ADDR_FREQ_GAIN) | HEADER_DONE, 32'h2}
+        || {reply[6], reply[7], reply[8]} !== {header_of(1'b0, 0, ADDR_FREQ_GAIN) | HEADER_DONE, 32'h2})
       fail("three back-to-back packets were not answered in frame");
     $display("CHECK three packets back to back");
 

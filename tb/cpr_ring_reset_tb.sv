@@ -4,14 +4,9 @@ module cpr_ring_reset_tb #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CORE_PERIOD_PS = 888;
+  import cpr_ring_map_pkg::*;
 
-  // ring registers
-  localparam logic [7:0] ADDR_PILOT_SEED = 8'h01;
-  localparam logic [7:0] ADDR_FREQ_GAIN = 8'h02;
-  localparam logic [7:0] ADDR_CONFIG_LOAD = 8'h03;
-  localparam logic [7:0] ADDR_FETCH_ADDR = 8'h04;
-  localparam logic [7:0] ADDR_FETCH_STATUS = 8'h05;
+  localparam int CORE_PERIOD_PS = 888;
 
   // configurations as {gain, seed y, seed x}
   localparam logic [33:0] CONFIG_DEFAULT = {4'd3, 15'h6B35, 15'h1ACE};
@@ -203,18 +198,18 @@ module cpr_ring_reset_tb #(
   task automatic ring_write(input logic [7:0] address, input logic [31:0] value);
     logic [15:0] header;
     logic [47:0] reply;
-    header = {2'b10, 6'd0, address};
+    header = header_of(1'b1, 0, address);
     ring_packet(header, value, reply);
-    if (reply !== {header | 16'h4000, value})
+    if (reply !== {header | HEADER_DONE, value})
       error($sformatf("write of %h to %h answered with %h", value, address, reply));
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     logic [15:0] header;
     logic [47:0] reply;
-    header = {2'b00, 6'd0, address};
+    header = header_of(1'b0, 0, address);
     ring_packet(header, 32'd0, reply);
-    if (reply[47:32] !== (header | 16'h4000))
+    if (reply[47:32] !== (header | HEADER_DONE))
       error($sformatf("read of %h answered with header %h", address, reply[47:32]));
     value = reply[31:0];
   endtask
@@ -272,7 +267,7 @@ module cpr_ring_reset_tb #(
 
     #1.5;
     ring_in_valid = 1'b1;
-    ring_in_data = {2'b10, 6'd0, address};
+    ring_in_data = header_of(1'b1, 0, address);
     if (!late) begin
       @(posedge ring_clk);
       #1.5;

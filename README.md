@@ -137,7 +137,7 @@ out the top again on it.
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file; `cpr_pkg` holds `COEF_WIDTH` |
 | `model/` | bit-accurate reference model and the generator of the bench cases |
-| `tb/`, `tests/cases/` | top-level testbench, ring reset testbench, four-state check, SRAM and clock-gate models, generated cases, and in `tests/cases/layout` the bad inputs of the layout checks |
+| `tb/`, `tests/cases/` | top-level testbench, ring reset testbench and the ring register map they share, four-state check, SRAM and clock-gate models, generated cases, and in `tests/cases/layout` the bad inputs of the layout checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and a flow SDC |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages for each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
