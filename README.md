@@ -185,5 +185,5 @@ early sign-off at both levels and the floorplan targets, and ends with a line
 of passed and failed counts. The function checks of both levels run beside
 the partition's flow, and the top's early check reads the placed,
 scan-stitched top database that the floorplan check builds. From a clean
-clone with an empty HOME on 8 threads it gave 16 passed, 0 failed in 436 s
-at commit 8c3ed15.
+clone with an empty HOME on 8 threads it gave 16 passed, 0 failed in 430 s
+at commit 6d38e50.
